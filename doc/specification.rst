@@ -1,0 +1,1557 @@
+======================
+SPRAY-PA specification
+======================
+
+SPRAY-PA is the primitive assembler and post-transform vertex buffer of one
+geometry engine. It keeps shaded vertices in 1,024 slots, reads back the slots
+that a reference stream names, assembles triangles from lists, strips and fans
+(with and without adjacency) and sends up to two complete triangles a cycle to
+clip, cull and setup. The block is hardened once as the flat ASAP7 level
+``spray_pa`` and is placed eight times on the chip, once per geometry engine.
+
+Shaded vertices enter on the north edge from the shader export crossbar, one
+256-bit vertex a cycle, each with the slot that the block handed out for it.
+The reference stream, also on the north edge, carries up to six slot indices a
+cycle with topology, restart and end-of-draw flags. The primitive port on the
+south edge carries two triangles a cycle, each with its three vertices in full,
+its winding and its provoking index. Conventions, occupancy counters and the
+memory BIST are reached from the west edge through a request/acknowledge port
+on a clock of its own. The ports are specified signal by signal in the SPRAY-PA
+interface specification.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Core clock
+     - ``core_clk``, 1.125 GHz (888.9 ps)
+   * - Register clock
+     - ``reg_clk``, 200 MHz (5 ns), asynchronous to ``core_clk``
+   * - Vertex storage
+     - 1,024 slots of 256 bits in ``NUM_BANKS`` banks (8 planned, 4 accepted)
+   * - Vertex macros
+     - 16 single-port 64x256 macros, two per bank at eight banks
+   * - Slot table
+     - four two-port 64x64 macros with bit mask
+   * - Sustained rate
+     - at least 1.5 triangles a cycle at eight banks and 1.1 at four, on an
+       indexed mesh with six references per vertex
+   * - Latency
+     - ten cycles at most from reference acceptance to primitive transfer
+       without bank contention, eight for a beat of one pair
+   * - Primitive port
+     - 1,547 bits with its handshake
+   * - Size (estimate)
+     - about 50,000 cells, 7,500 flops and 20 macros in about 567 um by 126 um
+
+
+Slots
+=====
+
+A slot is a 10-bit index into the vertex memory. Its life has five steps in a
+fixed order: it is allocated to the upstream, written once, referenced by one
+or more primitives, closed when no further reference can arrive, and released
+when its last reference has retired. Each step is defined below, once.
+
+Ring sequence numbers
+---------------------
+
+The allocator keeps two 11-bit ring sequence numbers, ``alloc_seq`` (the next
+slot to hand out) and ``release_seq`` (the oldest allocated slot). A sequence
+number is a slot with a wrap bit in bit 10, so a full ring (1,024 allocated)
+and an empty ring (none allocated) are told apart. The slot of a sequence
+number is its bits 9:0. Slots whose sequence numbers lie in
+[``release_seq``, ``alloc_seq``) are allocated, and the allocated count is
+``alloc_seq - release_seq`` modulo 2,048, from 0 to 1,024. All comparisons in
+ring order below are made on the distance from ``release_seq`` modulo 2,048.
+
+Allocation
+----------
+
+``sa_valid`` is high while fewer than 1,024 slots are allocated and the block
+is not held (see Hold). ``sa_slot`` is ``alloc_seq[9:0]``. Both come from
+registers, the ring-full test being made one cycle ahead. A transfer on the
+``sa_`` port allocates the slot and advances ``alloc_seq`` by one, so slots
+are handed out in ring order (0, 1, ... 1023, 0, ...).
+
+Write
+-----
+
+The upstream writes each allocated slot exactly once on the ``vw_`` port, at
+a later edge than the slot's allocation transfer. The write enters the write buffer and reaches its bank when the bank arbiter grants
+it (see Write buffer). A read of the slot is granted only once the write has
+been granted (see Bank arbitration). A reference may therefore arrive before its vertex has been written, and
+the triangle that uses it waits for the write. The upstream must not make the
+write of an allocated slot wait for a later transfer on the ``rs_`` or ``pp_``
+port, because the triangles ahead of it may be waiting for that very write.
+
+Reference
+---------
+
+The reference stream names slots in the order of the draw. The first
+references to slots arrive in allocation order, because the upstream
+allocates a slot on a miss of its reuse window and names it at once. A
+reference is legal only to an open slot, which is a slot that is allocated
+(at an earlier edge than the beat) and not closed. Each allocated slot must be
+referenced at least once, because an allocated slot that is never named is
+never closed.
+
+Closure
+-------
+
+A slot is closed once no further reference to it can arrive. The reference
+ingress keeps two sequence numbers for this. ``newest_seq`` is the newest slot
+(the farthest from ``release_seq`` in ring order) named by any accepted legal
+reference, and it is 2,047 (one before slot 0) after reset. ``close_seq``
+divides the allocated slots: those in [``release_seq``, ``close_seq``) are
+closed, and those in [``close_seq``, ``alloc_seq``) are open. After each
+accepted beat the ingress applies these steps in order:
+
+#. If the beat has no protocol error, ``newest_seq`` becomes the newest of
+   itself and the slots that the beat names.
+#. If the beat ends the draw (with or without an error), ``close_seq`` becomes
+   ``newest_seq + 1``.
+#. Otherwise, if ``newest_seq`` is W or more ahead of ``close_seq``,
+   ``close_seq`` becomes ``newest_seq - W + 1``. A reference to slot s + W
+   therefore closes slot s.
+
+``close_seq`` does not move back and does not pass ``newest_seq + 1``. An end of
+draw closes only the slots up to the newest one referenced, the beat's own
+references included. Slots that the upstream has already allocated (and
+perhaps written) for the next draw stay open, even when the end-of-draw beat
+is accepted after them.
+
+The steps take three cycles after the acceptance, so the range check of the
+ingress sees the closure of a beat accepted at edge a from the beats accepted
+at edge a + 4 on. The count unit and the allocator see ``close_seq`` two
+cycles after the range check does. The increments of a beat that passed the
+check are therefore counted before its slot can be closed.
+
+W is the upstream's reuse window, held in the CONVENTION register (reset 512,
+legal 16 to 960). The upstream must never name a slot after it has named the
+slot W places later. The window and the provoking convention are sampled at
+the first beat of each draw, the first beat with a legal topology after an end
+of draw, and hold until that draw ends, so a register write in the middle of a
+draw takes effect with the next draw.
+
+Reference count and retirement
+------------------------------
+
+The reference count of a slot is the number of accepted legal references to
+it that have not retired. The reference ingress sends one increment for each
+legal lane of an accepted beat that is not a restart, in the cycle after the
+acceptance. The bank arbiter sends one decrement for each reference that the
+walker marks as retiring in a pair, in the cycle in which that pair leaves the
+arbiter with all its reads granted. Each increment is matched by one
+decrement.
+
+A reference retires with the pair that holds its last use, or with the first
+pair that the walker sends after it knows that the reference forms no
+triangle. References that form no triangle are the adjacency vertices and the
+vertices of a primitive cut short by a restart or by the end of the draw. The
+pivot of a fan that spans more than one pair retires with the fan's first
+pair, because from then on its data is pinned in a port register until the fan
+ends (see Port registers). Without this rule a fan of more than 1,022
+triangles would hold the oldest slot and stop release for good.
+
+Release
+-------
+
+The slot at ``release_seq`` is released when it is closed, its written bit is
+set and its reference count is zero. At most one slot is released a cycle, and
+the count unit sustains one a cycle for as long as slots qualify (a mesh needs
+about 0.75). A release has these effects, all at the same edge:
+
+* ``release_seq`` advances by one, so the slot can be allocated again.
+* The slot's written bit is cleared.
+* Any port register whose tag is the slot is invalidated.
+
+The slot's count is left as it stands, zero as the sum of its table entry and
+its pending delta (see Count unit). Release is strictly in ring order, so a
+slot that qualifies waits for all older slots.
+
+Written scoreboard
+------------------
+
+The written state of all 1,024 slots is held in a scoreboard of 1,024 flops,
+set one cycle after the bank write grant (from the registered grant) and
+cleared by the release, because the arbiter looks up four slots a cycle. A set
+and a clear of one slot in one cycle cannot happen in legal traffic, and the
+clear wins if they do. The slot table holds the reference count only.
+The allocated and closed states come from the ring pointers and the written
+state from the scoreboard, so no two copies of one state exist to disagree.
+
+Protocol errors
+---------------
+
+A transfer that breaks the slot protocol is dropped without changing any count
+or slot state, and its error bit in the ERROR register is set. A beat with an
+error is still passed on as a beat of no references, so its end of draw is
+never lost.
+
+.. list-table:: Protocol errors
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - ERROR bit
+     - Condition
+     - Action
+   * - 0, vw unallocated
+     - vertex write to a slot outside [``release_seq``, ``alloc_seq``)
+     - the write is dropped
+   * - 1, vw rewrite
+     - vertex write to a slot already written or waiting in the write buffer
+     - the write is dropped, the first data stays
+   * - 2, rs range
+     - a lane names a slot that is not open
+     - the beat is passed on with no references and keeps its end of draw
+   * - 3, rs topology change
+     - the topology differs from that of the draw's first beat
+     - as bit 2, and the beat also ends the draw
+   * - 4, rs bad topology
+     - ``rs_topology`` above 4
+     - as bit 2. The beat takes the open draw's topology (list when no draw
+       is open) and does not open a draw
+   * - 5, rs bad count
+     - ``rs_count`` above 6
+     - as bit 2
+   * - 6, bist refused
+     - BIST start while the block is not idle
+     - no BIST run, see Memory BIST
+   * - 7, bad convention
+     - CONVENTION write with W outside 16 to 960
+     - the old value is kept
+
+One beat can set several error bits. A beat with an error contributes no
+increments and does not move ``newest_seq``, so closure and release go on as
+if its lanes had not been sent. Ending the draw on a topology change keeps
+one error from leaving slots open, because the next beat then starts a new
+draw with its own topology.
+
+
+Topology walker
+===============
+
+The walker turns the beats of a draw into triangles. The vertices of a run
+are the non-restart lanes of the draw's beats in order, v0, v1, and so on. A
+restart lane ends the run, a primitive left incomplete by it is dropped and
+its references retire, and the next vertex starts a new run. The end of the
+draw ends the run in the same way and also ends the draw.
+
+.. list-table:: Topologies (``rs_topology``)
+   :header-rows: 1
+   :widths: 16 34 14 18 18
+
+   * - Code
+     - Triangle k
+     - Winding
+     - Provoking, first
+     - Provoking, last
+   * - 0 list
+     - v3k, v3k+1, v3k+2
+     - 0
+     - 0
+     - 2
+   * - 1 strip
+     - vk, vk+1, vk+2
+     - k odd
+     - 0
+     - 2
+   * - 2 fan
+     - v0, vk+1, vk+2
+     - 0
+     - 1
+     - 2
+   * - 3 list with adjacency
+     - v6k, v6k+2, v6k+4, once v6k+5 has arrived
+     - 0
+     - 0
+     - 2
+   * - 4 strip with adjacency
+     - v2k, v2k+2, v2k+4, once v2k+5 has arrived
+     - k odd
+     - 0
+     - 2
+
+The vertices of each triangle are sent in index order and never swapped
+between lanes. The winding bit tells setup that the index order is reversed
+(an odd strip triangle), so that setup flips its facing test. The provoking
+index is the position (0 to 2) of the provoking vertex within the triangle,
+chosen by the draw's provoking convention. The odd vertices of both adjacency
+forms are adjacency only and form no triangle.
+
+Pairs
+-----
+
+The walker loads one beat at a time into its walk register and sends one pair
+a cycle from it, a pair being up to two triangles in stream order with lane
+3t + k holding triangle t, vertex k. Besides the slots, a pair carries the
+winding and provoking index of each triangle, the fan pivot flags (``pinned``,
+``pin``, ``unpin``), up to six retiring references and the end-of-draw mark.
+
+Pairs are formed in lane order from the first triangle not yet sent. The next
+triangle joins it when it is the next triangle of the same run: the next lane
+for a strip or fan, two lanes on for a strip with adjacency, and three lanes
+on for a list when the second triangle shares two slots with the first.
+Otherwise the triangle goes alone as triangle 0. A pair therefore never needs
+more than four port registers (the fan pivot counting once), and it never
+mixes runs or beats.
+
+Each walk cycle sends a pair, with or without triangles. The last pair of a
+beat that ends the draw carries the end-of-draw mark, and when it holds no
+triangle it is the empty end pair that becomes the empty end-of-draw beat on
+the primitive port. A beat that completes no triangle and does not end the
+draw sends a pair with no triangle, which carries only its retires. It passes
+stage A for its decrements and goes no further, so nothing is sent on the
+primitive port for it.
+
+.. list-table:: Walker cycles of a beat (its bound B)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Topology
+     - Beat
+     - B
+   * - list
+     - six lanes, no restart, starting a triangle, the two triangles sharing
+       two slots
+     - 1
+   * - list
+     - up to three lanes
+     - 1
+   * - list
+     - otherwise
+     - 2
+   * - strip, fan
+     - up to two, four or six lanes
+     - 1, 2 or 3
+   * - list with adjacency
+     - any
+     - 1
+   * - strip with adjacency
+     - up to four lanes, or more
+     - 1 or 2
+
+The walker takes no more cycles on a beat than its bound. A beat with a
+protocol error is given the bound of its topology, at least 1.
+
+Retirement in the walker
+------------------------
+
+References retire in arrival order. After a triangle that ends at lane x the
+first lane still needed is x + 1 - K, where K is 0 for a list and a list with
+adjacency, 1 for a fan, 2 for a strip and 4 for a strip with adjacency. A
+restart at lane x makes it x + 1, and an end of draw the end of the beat. Each
+pair retires the references from the last retired one up to the first still
+needed, at most six and restart lanes skipped, so a reference retires with the
+pair that holds its last use or with a later one. References left over go with
+the next pair, and a walker with no beat sends pairs of retires only until
+none is left.
+
+A fan's pivot is pinned when the first triangle of its run is sent and the run
+continues beyond that pair. That pair retires the pivot's reference and marks
+each pivot lane with ``pin``. Later pairs of the run mark the pivot lanes
+with ``pinned``, and the pair in which the run ends (at a restart or at the end
+of the draw) carries ``unpin``. A fan whose triangles all fit one pair is not
+pinned, and its pivot is read like any other vertex.
+
+
+Units and pipeline
+==================
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Unit
+     - Work
+     - Stage
+   * - ``ref_ingress``
+     - registers a beat, checks it, sends increments, keeps ``newest_seq``
+       and ``close_seq``
+     - R0
+   * - ``ref_queue``
+     - eight-beat FIFO, bypassed when empty
+     - R1
+   * - ``topo_walker``
+     - the topologies, restart, provoking vertex, winding, up to two triangles
+       a cycle, retire marks
+     - W
+   * - ``pair_prep``
+     - distinct vertices, port register hit or miss, victim, bank of each miss
+     - P
+   * - ``bank_arbiter``
+     - one-cycle grants of reads and writes, registered commands and port
+       selects, decrements
+     - A
+   * - ``vertex_bank``
+     - two 64x256 macros with their BIST collars and comparators, row register
+     - M
+   * - ``read_xbar``
+     - merge of each bank pair onto four read ports, four port registers,
+       steering to six lanes
+     - M, X
+   * - ``prim_out``
+     - output register, skid entry, ``pp_`` handshake
+     - X, O
+   * - ``vw_ingress``
+     - four-entry write buffer, broadcast write bus
+     -
+   * - ``slot_alloc``
+     - ring pointers, ``sa_`` port
+     -
+   * - ``count_unit``
+     - delta buffer, slot table, release check
+     -
+   * - ``written_board``
+     - 1,024-flop written scoreboard
+     -
+   * - ``reg_bridge``, ``reg_file``
+     - register port crossing and registers
+     -
+   * - ``mbist_ctrl``
+     - March test of all 20 macros
+     -
+
+The macros, the clock gate and the synchronizers are reached only through
+wrappers: ``sram_64x256``, ``regfile_64x64``, ``clock_gate`` (the kit's
+integrated clock gate, test enable on ``scan_en``), ``sync_2ff`` and
+``reset_sync``.
+
+Stages
+------
+
+A reference beat accepted at edge a passes these registers when no bank is
+contended and ``pp_ready`` is high:
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Stage
+     - Loaded at edge
+     - Register and work
+   * - R0
+     - a
+     - beat register, checks, increments registered
+   * - R1
+     -
+     - reference queue, passed through while empty
+   * - W
+     - a + 1
+     - walk register, loaded with the beat
+   * - W
+     - a + 2
+     - pair register, the beat's first pair
+   * - P
+     - a + 3
+     - P register: tag compare, victim choice, bank of each read, scoreboard
+       lookup
+   * - A
+     - a + 4
+     - command registers from the grants, made on the pair in the P
+       register, decrements sent in the grant cycle
+   * - M
+     - a + 5
+     - the macro samples its command, row register
+   * - X
+     - a + 6
+     - port registers capture the read data after the 218 ps access, the
+       collar and the pair merge
+   * - O
+     - a + 7
+     - output register, lanes steered from the port registers or the skid
+   * -
+     - a + 8
+     - transfer on the primitive port
+
+The latency is measured from the edge at which a beat is accepted to the edge
+at which the beat carrying its last triangle (or its end-of-draw mark)
+transfers. The limit is ten cycles without bank contention. A beat of one pair
+on a free walker takes eight, and each further walker cycle, whether owed to
+an earlier beat or taken by the beat's own further pairs, adds one. The
+reference ready rule below lets the last pair of a beat reach the pair
+register by edge a + 4 at the latest, so no beat takes more than ten cycles.
+A pair that waits in stage A for a bank or for an unwritten vertex adds the
+cycles it waits.
+
+Reference ready
+---------------
+
+``rs_ready`` is registered. It is low while the block is held and while the
+count unit withholds ``count_ready`` (see Count unit), and otherwise follows
+the walker cycles that accepted beats still owe, not the free entries of the
+reference queue. The reference ingress keeps the owed count, the sum of the
+bounds B of the accepted beats that have not left the walk register, and the
+walker returns one credit for each cycle it works on a beat (the remainder of
+B on the beat's last cycle, none while it is stalled).
+
+``rs_ready`` for the next edge is high when max(1, A) + L <= 4. A is the owed
+count after this edge, less one when an older beat is still owed (the walker
+then works off a cycle in the coming cycle). L is the largest bound that the
+next beat can have: 2 for a list draw, 1 for a list with adjacency, 2 for a
+strip with adjacency, and 3 for a strip or fan draw, for a beat after an end of
+draw and when no draw is open. A beat accepted at edge a then finds at most
+max(1, A) walker cycles ahead of it, and its last pair is in the pair register
+by edge a + 4.
+
+.. list-table:: Acceptance at full input rate, ``pp_ready`` high
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Beats
+     - B
+     - Acceptance
+   * - mesh list, six lanes, two triangles sharing an edge
+     - 1
+     - every cycle
+   * - other list beats
+     - 2
+     - every second cycle
+   * - strip or fan, five or six lanes
+     - 3
+     - every third cycle, when at most one cycle is owed
+   * - strip with adjacency, five or six lanes
+     - 2
+     - every second cycle
+   * - list with adjacency
+     - 1
+     - every cycle
+   * - the first beat of a draw
+     - any
+     - when at most one cycle is owed
+
+The queue therefore absorbs only stalls of the primitive port. While
+``pair_ready`` is low no credit returns, at most five beats are outstanding
+and the eight-entry queue cannot overflow.
+
+
+Bank map
+========
+
+Slot s is held in bank b(s), in macro ``s[9]`` of that bank and row
+``s[8:3]``. With ``NUM_BANKS`` = 4 the macro is ``s[9:8]`` and the row
+``s[7:2]``, and a bank holds four macros. The bank is
+
+* at eight banks, b(s) = (``s[2:0]`` + ``BANK_OFFSET8[s[9:3]]``) mod 8;
+* at four banks, b(s) = (``s[1:0]`` + ``BANK_OFFSET4[s[9:2]]``) mod 4.
+
+The offset tables are constants of the package. Each block of eight (or four)
+consecutive slots spans all banks once, so a row of one macro holds one slot
+of the block in each bank, and any three consecutive slots are in three
+different banks.
+
+On a grid mesh sent as a triangle list in row order, a pair reads two new
+vertices, slots n and n - L for a row length L. The tables are chosen to keep
+these two apart for every row length from 16 to 960, by annealing from a fixed
+seed under the three-consecutive-slots rule. A plain XOR of ``s[5:3]`` into
+``s[2:0]`` fails both aims. The conflict share of a row length is the fraction
+of slots n with b(n) = b(n - L). The table below was made by the runs
+``python3 model/bank_map.py 8 --iterations 200000`` and
+``python3 model/bank_map.py 4 --iterations 200000``, which also print the
+offset tables of the package (option ``--table``).
+
+.. list-table:: Conflict share by row length
+   :header-rows: 1
+
+   * - Row lengths
+     - Worst, 8 banks
+     - Mean, 8 banks
+     - Worst, 4 banks
+     - Mean, 4 banks
+   * - 16 to 79
+     - 0.1699
+     - 0.1249
+     - 0.3086
+     - 0.2495
+   * - 80 to 143
+     - 0.1768
+     - 0.1244
+     - 0.3096
+     - 0.2495
+   * - 144 to 207
+     - 0.1797
+     - 0.1255
+     - 0.3125
+     - 0.2507
+   * - 208 to 271
+     - 0.1729
+     - 0.1250
+     - 0.3105
+     - 0.2496
+   * - 272 to 335
+     - 0.1719
+     - 0.1248
+     - 0.3135
+     - 0.2499
+   * - 336 to 399
+     - 0.1797
+     - 0.1251
+     - 0.3135
+     - 0.2503
+   * - 400 to 463
+     - 0.1719
+     - 0.1255
+     - 0.3115
+     - 0.2501
+   * - 464 to 527
+     - 0.1797
+     - 0.1250
+     - 0.2988
+     - 0.2498
+   * - 528 to 591
+     - 0.1797
+     - 0.1246
+     - 0.3008
+     - 0.2496
+   * - 592 to 655
+     - 0.1719
+     - 0.1255
+     - 0.3135
+     - 0.2499
+   * - 656 to 719
+     - 0.1797
+     - 0.1249
+     - 0.3135
+     - 0.2501
+   * - 720 to 783
+     - 0.1729
+     - 0.1245
+     - 0.2939
+     - 0.2502
+   * - 784 to 847
+     - 0.1719
+     - 0.1256
+     - 0.3105
+     - 0.2504
+   * - 848 to 911
+     - 0.1797
+     - 0.1246
+     - 0.3125
+     - 0.2499
+   * - 912 to 960
+     - 0.1768
+     - 0.1252
+     - 0.2930
+     - 0.2503
+   * - 16 to 960
+     - 0.1797 (L = 152)
+     - 0.1250
+     - 0.3135 (L = 323)
+     - 0.2500
+
+A pair whose two new vertices share a bank takes one cycle more. At the worst
+share of about 0.18 a mesh pair therefore takes about 1.18 cycles at eight
+banks, or about 1.7 triangles a cycle, and about 1.5 at four banks with a worst
+share of about 0.31. These figures leave out the vertex writes, which take one
+bank a cycle on a mesh, and the workload run measures the rate itself.
+
+
+Port registers
+==============
+
+The four port registers (256 bits each, tagged with their slots) are both the
+capture stage of the four read ports and a four-entry vertex cache. A vertex of
+a pair whose slot is in a valid port register is not read again, so on a mesh,
+strip or fan a pair normally reads two new vertices.
+
+Pair preparation compares the slot of each lane of a pair with the four
+tags. The first lane of each slot that misses is a read. The free registers
+are those that no lane of the pair hits and that are not pinned, and the n-th
+read of the pair (in lane order) takes the n-th free register in index order.
+A register is loaded only with a slot that missed, so at most one tag matches
+a slot. The walker sends no more reads than there are free registers, and
+an assertion in pair preparation checks it.
+
+A victim can be overwritten safely because a pair's reads are granted only
+after the previous pair has left the arbiter. Its first capture therefore
+comes no earlier than the cycle in which the previous pair is steered to the
+lanes, and the freeze holds the arbiter, the macros' outputs and the port
+registers together, so the order also holds across stalls.
+
+The fan pivot is pinned. Lanes marked ``pin`` are ordinary lanes, and the
+register that they hit or read is pinned after the pair. Lanes marked
+``pinned`` use the pinned register, selected by its flag and never by its tag
+(in a pair that also pins, the register being pinned). ``unpin`` clears the
+pinned flag after its pair, and a pair with both leaves nothing pinned.
+
+A release clears the tag of any port register that holds the released slot,
+in the release cycle. The data and the pinned flag are kept, so a pinned pivot
+is still served after its slot has been released and reused. A tag loaded in
+the same cycle wins, and it cannot be the released slot, because a slot in a
+pair has a count above zero. Without the invalidation a fan that wraps the
+ring would find the pivot's old tag when its slot is reused and give a
+triangle the old vertex.
+
+
+Bank arbitration
+================
+
+The arbiter grants in one cycle, from registered inputs: the pair in the P
+register with, for each read, its bank and whether it is still pending and written,
+the write candidate of the write buffer, the freeze and the hold.
+
+#. No read is granted while the block is frozen or held.
+#. A read is requested while it is pending and its vertex is marked written.
+#. A write candidate that has waited two cycles keeps its bank, and reads of
+   that bank are not granted.
+#. Among the requested reads of one bank, the one for the lowest port
+   register is granted. Each bank takes one command a cycle.
+#. The pair leaves the P register when all its reads are granted, in this
+   cycle or earlier, and its retiring references leave as decrements in that
+   cycle.
+#. The write candidate is granted when the block is not held and its bank has
+   no granted read. While frozen it is granted only if its bank holds no
+   frozen or held read and no other write is held behind a frozen read.
+#. One write is granted a cycle, on the broadcast write bus.
+
+A pair whose reads share a bank therefore takes two or three cycles in stage A
+and never deadlocks, and a pair waiting for an unwritten vertex waits there,
+in the P register.
+The written state that a read needs is the scoreboard bit or the registered
+write grant of the previous cycle, which is compared with each pending read
+while the pair waits, so no write is missed between lookup and grant. A write
+granted in cycle c is issued to the macro in c + 1, and the earliest read of
+that slot is granted in c + 2, so the macro always sees the write first.
+
+
+Freeze and skid
+===============
+
+``pp_ready`` drives only the load enable of the output register and the next
+state of the skid flag. Everything behind the output register sees the
+freeze, which is the registered skid flag.
+
+The output register loads when ``pp_valid`` is low or ``pp_ready`` is high,
+from the skid entry when it is valid and otherwise from the pair at stage X.
+When the output register holds a beat that is not taken and stage X holds a
+pair, that pair moves into the skid entry, which copies the four port
+registers (1,024 bits) and the pair's control, and the freeze starts in the
+next cycle. While frozen no read is granted, the command registers hold every
+read and every write held behind a frozen read, the pipeline control and the
+port registers hold, and each bank whose row register holds a read reads that
+row again, so the data sampled before the stall stays on the macro outputs.
+
+.. list-table:: A stall of the primitive port (stage X holds pair Y, the port
+   registers are being loaded with pair Z, and the banks hold reads R)
+   :header-rows: 1
+   :widths: 12 10 14 16 8 40
+
+   * - Cycle
+     - ``pp_ready``
+     - Output register
+     - Skid
+     - Freeze
+     - Arbiter, macros, port registers
+   * - t
+     - 0
+     - holds W
+     - Y moves in at edge t
+     - 0
+     - run: Z captured at edge t, R sampled at edge t
+   * - t + 1 to u
+     - 0
+     - holds W
+     - holds Y
+     - 1
+     - frozen, the rows of R read again
+   * - u
+     - 1
+     - W transfers, Y loaded
+     - empties at edge u
+     - 1
+     - frozen
+   * - u + 1
+     -
+     - Y
+     - empty
+     - 0
+     - R captured at edge u + 1, Z steered to the output
+
+No beat is lost and no bubble is added when stage X held a pair at the stall.
+If stage X was empty, nothing moves into the skid, nothing freezes and the
+pipeline fills until a pair reaches stage X. Writes to banks with no frozen
+read go on during a stall.
+
+
+Write buffer
+============
+
+The vertex write port fills a four-entry write buffer (slot and 256 bits of
+data per entry) in order of acceptance. ``vw_ready`` is high in a cycle when
+at most two entries were in use at the end of the cycle before, after that
+cycle's removals and not counting its acceptance, and the block is not held.
+The buffer therefore never overflows, and ``vw_valid`` is not in the ready
+path.
+
+Each write is checked in the cycle after its acceptance, against the ring
+pointers sampled at the acceptance. A slot outside [``release_seq``,
+``alloc_seq``) is an unallocated write. A slot whose written bit is set, that
+was released in the acceptance cycle, or that an older live entry holds is a
+rewrite. The error pulse comes one cycle after the check, and the entry is
+marked bad, never written and dropped when it reaches the head.
+
+The arbiter is offered the oldest checked, good entry that has not been
+granted, and at most one write is granted and not yet issued. An entry stays
+in the buffer until its command is issued to the macro, and the write bus
+always carries the head entry's data, so no write-data register is needed. A
+write accepted at edge a is checked in cycle a + 1, granted in a + 2 and
+written into the macro at edge a + 3 at the earliest.
+
+
+Count unit
+==========
+
+The count unit keeps the reference count of each slot as the sum of the
+slot's entry in the slot table and any delta still pending for it. A slot's
+entry is 16 bits, an unsigned count. Four entries share a 64-bit word (word
+``slot[9:2]``, field ``slot[1:0]`` at bits 16 x ``slot[1:0]`` upwards), and the
+256 words are spread over the four two-port 64x64 macros, macro ``slot[3:2]``
+and row ``slot[9:4]``. Each table write is a whole word (the write mask is all
+ones).
+
+Up to six increments and six decrements arrive a cycle, more than four
+read-modify-write ports can take one at a time. The count unit works in these
+steps:
+
+#. Merge. The twelve changes of a cycle are grouped by word into at most
+   twelve records, each with a signed change for each of its four fields, and
+   registered.
+#. Buffer. Each record adds its changes to the buffer entry of its word, or
+   takes a free entry (the n-th new record takes the n-th free entry). The
+   buffer has 32 entries, each a word and four 8-bit signed deltas. At most one
+   entry holds a word.
+#. Eviction. For each macro, an entry that no record has touched for three
+   cycles is picked, lowest index first, except on the macro that a read for
+   the release check uses in the same cycle. The macro's read port reads the
+   word in the next cycle, and in the cycle after that the write port writes
+   the word plus the entry's delta as it stands then. The entry is freed, or keeps only that
+   cycle's change when a record touched it in the same cycle. A word is never
+   in two evictions at once.
+#. Release check. The count unit keeps the absolute counts of the word that
+   holds the slot at ``release_seq`` and of the word after it. Each is loaded
+   by a read of the macro word plus the pending delta of that word, issued
+   only while that word's entry is not being evicted, and is then updated
+   each cycle with the records for that word. A copy is absolute, so an
+   eviction of the word after the load changes nothing in it.
+
+The count unit decides each release against its own copy of the release
+pointer, one cycle ahead of ``release_seq``, and the release leaves it
+registered. The slot at the pointer is released when its count is zero, its
+written bit is set and ``close_seq`` has been past it for three cycles, which covers
+the increments of all beats that passed the range check. A release writes
+nothing to the table and changes no delta. The count of a released slot, table
+entry plus pending delta, is zero by construction, and the deltas of its next
+owner add to it correctly, so no stale delta can remain. One slot a cycle is
+released while slots qualify, because the copy of the next word takes over
+when the release check moves past the last slot of a word. If that copy is
+not loaded yet, release waits for it, about three cycles at most.
+
+``count_ready`` holds the reference stream back so that the buffer never
+overflows and no count outgrows its delta. It is decoded from the count
+unit's registers and the increments at its input, and the reference ingress
+registers it into ``rs_ready``. It is high when the table is ready and both
+hold:
+
+* buffer entries in use, plus words in the macros with a nonzero count, plus
+  the increment records and increments in flight, are at most 20 of the 32
+  entries, and
+* references accepted and not yet retired, plus the increments in flight, are
+  at most 108 of the limit of 120.
+
+Twelve entries and twelve references are reserved because two more beats of
+six references can be accepted after ``count_ready`` falls, since
+``rs_ready`` is registered. A slot that can still receive a decrement
+belongs to a word with a nonzero count, which holds a buffer entry or is
+counted among the nonzero macro words, so a decrement, which is never refused,
+always finds its entry. The limit of 120 outstanding references keeps each
+count and delta within the range of an 8-bit signed delta.
+
+After a core reset, and after each BIST run, the count unit writes zero to
+all 256 words, one row of the four macros a cycle for 64 cycles, and the
+block is held until it is done (STATUS[0] low).
+
+
+Protocol models
+===============
+
+The slot protocol and the count unit's pipeline are model-checked in Murphi
+(``make model``) at the smallest sizes at which requests collide. Each run
+below takes under five minutes on four threads.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 26 34 20 10 10
+
+   * - Model
+     - Size
+     - Result
+     - States
+     - Time
+   * - ``model/slot_protocol.m``
+     - ring of 4 slots, W of 2, two references a beat, counts up to 2
+     - pass, no deadlock, every allocated slot can be released
+     - 1,621,568
+     - 62 s
+   * - the same, an end of draw closing every allocated slot
+     - as above
+     - fails: the next draw's first reference names a slot that is not open
+     - 262
+     - under 1 s
+   * - ``model/count_unit.m``
+     - ring of 4 slots in words of 2, 2 macros of one row, 2 buffer entries,
+       2 references in flight, a reserve of 2
+     - pass, a release reachable from every state
+     - 742,499
+     - 126 s
+   * - the same, a zero written at release with the delta cleared
+     - as above
+     - fails: an eviction in flight writes the old count back
+     - 46,382
+     - 2 s
+   * - ``model/count_unit.m``, reservation form
+     - 4 words of one slot, 3 entries, 16 cycles from reset, no liveness check
+     - pass
+     - 3,236,315
+     - 149 s
+   * - the same, without the reserve in ``count_ready``
+     - as above
+     - fails: buffer overflow after 15 cycles
+     - 300,650
+     - 9 s
+
+The slot protocol model treats the vertex write and the reference beat as
+messages between the upstream and the block, and a message that the block's
+state does not expect is an error. It checks that a write goes only to an
+allocated, unwritten slot and a reference only to an open slot, that a beat in
+flight names only open slots, that a released slot holds no reference and no
+written bit, that the pointers stay in ring order, that the upstream's
+closure is never behind the block's, and that every allocated slot can be
+released. It leaves out the count unit's pipeline (counts are exact), the
+walker's retire order (any reference may retire at any time), topologies,
+restarts, changes of W between draws, protocol errors and their dropped
+beats, BIST and reset.
+
+The count unit model runs the RTL's stages cycle by cycle: merge, buffer,
+eviction read and write, the read of the release words, the release check with
+its close delay and the reservation. It checks that each slot's count equals
+the accepted minus the retired references, as the sum of the macro, the
+buffer, the merge stage and the increment register, that both release copies
+match the counts, that no slot is released while referenced, before it is
+written or before it is closed, that release is in ring order, that a word
+holds at most one entry and that the buffer never overflows. It leaves out the
+entry age (eviction is a free choice each cycle, which covers every age), more
+than one increment and two decrements a cycle, the reuse window other than as
+a choice of the close pointer, the table clear, BIST and reset. At the size
+that runs to completion two words and two entries cannot overflow the
+buffer, so the reservation is checked by the second form, four words of one
+slot and three entries, in which the reserve is needed. That form is bounded
+to 16 cycles after reset, has no liveness check, and leaves out later
+behaviour and the merging of several slots of one word. A ring of eight
+slots, or the second form without the bound, did not finish within ten
+minutes (over eleven million states), and the two forms above are the
+cut-down models.
+
+Each counterexample is a bench case. The end-of-draw reading is covered by
+draws whose next slots are allocated and written before the end-of-draw beat
+is accepted (``test=topologies``). The release during a write-back is covered
+by releases of slots whose word is still being written back, over two laps of
+the ring, and the buffer overflow by a list with adjacency at one beat a cycle
+whose beats name six new slot-table words (both ``test=random``).
+
+
+Registers
+=========
+
+The registers are 32 bits wide, addressed by ``rp_addr`` as a register index,
+and live in the ``core_clk`` domain. This table is the BIST register map of the
+hand-off. Unmapped addresses read 0 and ignore writes, and unused bits read 0.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 8 16 10 10 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CONVENTION
+     - rw
+     - 0x0000_0200
+     - [9:0] reuse window W, legal 16 to 960. [16] provoking vertex last (0
+       first, 1 last)
+   * - 0x01
+     - STATUS
+     - ro
+     - live
+     - [0] ready (reset done and slot table cleared). [1] BIST running. [2]
+       idle
+   * - 0x02
+     - ERROR
+     - rw1c
+     - 0
+     - [0] vw unallocated. [1] vw rewrite. [2] rs range. [3] rs topology
+       change. [4] rs bad topology. [5] rs bad count. [6] BIST refused. [7] bad
+       convention write
+   * - 0x03
+     - SLOTS
+     - ro
+     - live
+     - [10:0] allocated slots. [26:16] open slots
+   * - 0x04
+     - QUEUES
+     - ro
+     - live
+     - [3:0] beats in the reference queue. [10:8] entries in the write buffer
+   * - 0x05
+     - TRIANGLES
+     - rw
+     - 0
+     - [31:0] triangles sent on the primitive port, wrapping. A write sets the
+       value
+   * - 0x08
+     - BIST_CONTROL
+     - rw
+     - 0
+     - write [0] = 1 starts BIST if the block is idle. Reads [0] as running
+   * - 0x09
+     - BIST_STATUS
+     - ro
+     - 0
+     - [0] done. [1] pass (no macro failed). [2] last start refused
+   * - 0x0A
+     - BIST_FAIL
+     - ro
+     - 0
+     - [15:0] vertex macro failed, bit 2 x bank + macro (4 x bank + macro
+       at four banks). [19:16] slot-table macro failed
+
+W is judged on CONVENTION[9:0] alone. A CONVENTION write with W outside 16
+to 960 keeps the whole old value and sets ERROR[7]. A BIST_CONTROL write with
+bit 0 clear does nothing, and BIST_STATUS[2] stays set until the next start
+that is taken. The block is idle (STATUS[2]) when no slot is allocated, the
+reference queue and write buffer are empty, no pair is between the walker and
+the output register, ``pp_valid`` is low and the count unit has no change
+pending. A TRIANGLES write in the same
+cycle as a count update sets the written value, and the update of that cycle
+is lost. A write-1-to-clear of an ERROR bit in the same cycle as a new error on
+that bit leaves the bit set.
+
+
+Memory BIST
+===========
+
+The BIST controller runs March C- at speed on ``core_clk`` over all 20 macros
+in parallel. The elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1
+w0 and up r0, and the run is made once with a solid background and once with
+a checkerboard (bit i is ``i[0] ^ row[0]``). Data is the background, inverted
+where the element calls for ones. The controller drives a registered test bus
+to all macro wrappers, and each wrapper expands the pattern locally, compares
+the data of each read in the following cycle (the ``compare`` cycle) with the
+pattern of the previous cycle and keeps a sticky fail flag. In the two-port
+macros each March write goes through the write port and each read through
+the read port, so both ports are tested. Each macro sees five reads and five
+writes per row and background, 640 of each in a run.
+
+A run is started by a register write of 1 to BIST_CONTROL[0], and only when
+the block is idle, the slot table is clear and no run is in progress. A start
+at any other time is refused. It sets ERROR[6] and BIST_STATUS[2] and changes
+nothing else. A write of 0 does nothing.
+
+The ports close one or two cycles after a run starts, because ``running`` and
+the ready outputs are registered, so a transfer can still be accepted in that
+window. The run therefore begins with eight quiet cycles with the select low,
+in each of which the controller checks that the block is still idle. If it is
+not, the run is abandoned before any macro is touched. ``running`` falls, done
+and pass keep their values, and the start is flagged as refused in the same
+way.
+
+.. list-table:: BIST sequence
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Phase
+     - Cycles
+     - Test bus
+   * - Quiet
+     - 8
+     - select 0, the block checked idle in every cycle
+   * - Select on
+     - 4
+     - select 1, every enable 0, fail flags cleared in the first cycle, done
+       and pass cleared
+   * - March, solid
+     - 640
+     - one operation a cycle
+   * - March, checkerboard
+     - 640
+     - one operation a cycle
+   * - Select off
+     - 4
+     - select 1, every enable 0, the compare of the last read in the first
+       cycle
+   * - Release
+     - 4
+     - select 0
+   * - Clear
+     - 1
+     - table clear started
+   * - Finish
+     - 2
+     - ``running`` still high until the table clear holds the block
+
+Done and pass (no fail flag set among the 20) are set as ``running`` falls,
+1,304 core cycles after the start write is taken in the core, within the
+20,000 allowed. The table clear of 64 cycles follows, so STATUS[0] rises about
+1,370 cycles after the start. While a run is in progress, and during the table
+clear after it, every port is held not ready. At the end the per-macro results
+stand in BIST_FAIL. A core reset during a run stops it at once (select and
+enables low, done and pass 0), and the table is cleared after the reset.
+
+The collar select changes only while every macro enable has been low for four
+cycles, and every enable stays low for four cycles after it. The table clear, the first functional access after a run, starts in the
+fifth cycle after the select falls. The select comes from its own register in
+the BIST controller and drives collar multiplexers up to 330 um away. It is
+timed as a four-cycle multicycle path (hold three) into the macro pins in the
+func analysis, where the select is not fixed, and fixed to BIST by case
+analysis in mbist. Two assertions in the BIST controller check the guard: an
+enable needs the select unchanged over the last four cycles, and a select
+change needs no enable in the four cycles before it. They are live from time
+0, so a simulation that starts from a random state turns them off until reset
+has acted.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``core_clk`` (888.9 ps) clocks all units. It enters at the centre of the north
+edge. ``reg_clk`` (5 ns), asynchronous to it, clocks only the register side of
+the register bridge and enters on the west edge. The register port's
+four-phase handshake crosses between the two through two-flop synchronizers,
+and the address, write flag and write data are held stable in ``reg_clk``
+registers while the core samples them. Read data is captured in a ``reg_clk``
+register before ``rp_ack`` rises.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and passes a reset synchronizer in
+its own domain: a two-flop synchronizer, then two pipeline flops that drive the
+synchronous reset tree. None of these flops has a reset. The internal reset
+rises four or five edges after the pin falls and falls four or five edges
+after the pin rises, because only the first and last sampling edges can
+resolve either way. A pin held low for N + 1 periods therefore gives at least N
+cycles of internal reset. Every other flop has a synchronous reset or none,
+and one cycle of internal reset clears the pipelines within its domain. The
+lengths below are set by the register port handshake, which crosses between
+the domains.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Pin
+     - Minimum low time
+     - Derivation
+   * - ``reg_rst_n``
+     - 5 ``reg_clk`` cycles (25 ns), 4 internal
+     - The register side drops its request at the first reset edge. The core
+       sees the fall and drops its acknowledge within 4 core cycles (3.6 ns),
+       before the second reset edge, and the acknowledge synchronizer holds
+       the settled 0 after the third. One cycle more allows a late
+       resolution, so N = 2 + 1 + 1 = 4, and a new request cannot take a stale
+       acknowledge for a fresh one.
+   * - ``core_rst_n``
+     - 36 ``core_clk`` cycles (32.0 ns), 35 internal
+     - Two bounds, of which the second is larger. With the core reset alone,
+       the register side can catch an acknowledge that the core raised just
+       before its reset up to three ``reg_clk`` cycles after the first reset
+       edge and only then drop its request, and the core must still be in
+       reset when that fall has crossed, so N >= 4 + 3 x 5 / 0.8889 = 20.9.
+       With both resets from a random power-up state, the register reset
+       clears a random request at most six ``reg_clk`` cycles (30 ns) after
+       its pin falls, so the core pin must be low for at least 30 ns, 34
+       cycles. Two cycles are added to the larger bound.
+
+Both bounds scale with the ``reg_clk`` period. After the core reset the count
+unit clears the slot table in 64 cycles, and the block stays held until the
+clear is done (see Hold), so the functional ports open about 70 cycles after
+the internal reset falls.
+
+A reset of the core alone clears all slots, vertices, beats, pairs, counts,
+convention, error and BIST result, and leaves the register side untouched. A
+reset of the register side alone clears only the register bridge's own state,
+and the core goes on with its traffic. The outcome of a register access that
+is in flight when either domain resets is given in the SPRAY-PA interface
+specification, section Reset behaviour.
+
+Hold
+----
+
+The core is held while its reset is active, while the slot table is being
+cleared and while BIST runs. While held, ``rs_ready``, ``vw_ready`` and
+``sa_valid`` are low, so no port accepts a transfer while the logic behind it
+is in reset.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Operation
+   * - func
+     - 0, 0
+     - both clocks at speed, the collars on the functional paths except
+       during a BIST run
+   * - mbist
+     - 0, 0
+     - the BIST controller drives the macros at speed on ``core_clk``. The SDC
+       fixes the collar select to BIST by case analysis, because the
+       functional paths to the macro pins are not used while it is set
+   * - shift
+     - 1, 1
+     - both clocks at 10 ns, every macro enable held low, every clock gate
+       open
+
+Scan
+----
+
+The block has full scan with twelve chains, eleven on ``core_clk`` and one on
+``reg_clk``, each of at most 1,000 flops. A chain stays within one clock, and
+no chain ends on the first stage of a synchronizer, so that ``scan_out`` is
+never driven by a flop that samples an asynchronous input. The RTL ties
+``scan_out`` to zero. The flops are swapped for scan flops after the
+floorplan and stitched by location after a first placement, and ``scan_in``
+and ``scan_out`` are timed at 3 ns against the 10 ns shift clock.
+
+
+
+Floorplan and clocking
+======================
+
+The block is a strip between the shader export crossbar on the north side and
+clip, cull and setup on the south side, so its height is fixed by the engine
+and its long edges face north and south. The vertices flow from the north
+edge into the centre, out to the banks along the strip and back to the centre,
+and the primitives leave through the middle of the south edge. The floorplan
+follows that flow: the logic that all vertices pass is in a central region,
+and the banks stand in columns to the west and east of it.
+
+Outline
+-------
+
+The outline is derived from the area at 46% starting utilization, macros
+included, at an aspect ratio of 4.5 to 1. The cell area below is the first
+estimate. The first synthesis sets the figure, and the outline is derived
+again from its cell area before the outline is fixed at RTL freeze.
+
+.. list-table:: Outline derivation (estimate)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area or size
+   * - 16 vertex macros, 33.25 um x 46.8 um
+     - 24,898 um2
+   * - 4 slot-table macros, 8.36 um x 28 um
+     - 936 um2
+   * - Standard cells, about 50,000 (7,500 scan flops at 0.36 um2)
+     - about 7,000 um2
+   * - Core at 46% utilization, (25,834 + 7,000) / 0.46
+     - about 71,400 um2
+   * - Height, (71,400 / 4.5) ^ 0.5
+     - about 126 um
+   * - Width
+     - about 567 um
+
+The first synthesis of the RTL gave 38,325 um2 of cells, their scan twins and
+macros, so the flow's settings put the core at 612.3 um by 136.1 um (83,315
+um2). The figures below are derived at the estimated outline, and the
+measured one changes them as follows: the horizontal channel grows to 42.5 um,
+the central region to 237.5 um, the longest read wire to about 365 um and the
+read path estimate to about 785 ps (see Crossbar wires and the read path).
+
+Macro placement and channels
+----------------------------
+
+Each vertex macro has all its signal pins on one 46.8 um edge, on M4, and
+blocks M1 to M4. The 16 macros stand in two rows of eight, macro 0 of each
+bank in a row flush with the north edge of the core and macro 1 in a row flush
+with the south edge, so the two macros of a bank form one column with the
+same orientation. Columns are mirrored in pairs (MY west of the channel, R0
+east of it), so two banks face one vertical channel of 18 um, which holds
+their collars, comparators, row registers and the pair merge, and no pipeline
+register. The two pairs of each side stand back to back, 3.24 um apart. A
+hard keep-out of 1.5 um surrounds each macro.
+
+.. list-table:: Floorplan across the strip (x from the west core edge, at the
+   estimated width of 567 um)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Region
+     - x (um)
+     - Width (um)
+   * - West strip: register bridge, scan pin buffers
+     - 0 to 15.1
+     - 15.12
+   * - Bank 0 (MY), channel, bank 1 (R0)
+     - 15.1 to 99.6
+     - 33.25 + 18 + 33.25
+   * - Gap, bank 2 (MY), channel, bank 3 (R0)
+     - 99.6 to 187.4
+     - 3.24 + 84.5
+   * - Central region
+     - 187.4 to 379.6
+     - 192.3
+   * - Bank 4 (MY), channel, bank 5 (R0), gap
+     - 379.6 to 467.4
+     - 84.5 + 3.24
+   * - Bank 6 (MY), channel, bank 7 (R0)
+     - 467.4 to 551.9
+     - 84.5
+   * - East strip
+     - 551.9 to 567
+     - 15.12
+
+The central region takes what the strips and bank groups leave, 192 um at the
+estimated width and about 198 um at a core of 573 um. Vertically, two macro
+rows of 46.8 um in a core of 126 um leave a horizontal channel of 32.4 um
+through the middle. The central region holds the walker, arbiter, write
+buffer, scoreboard, allocator, count unit, register file, BIST controller,
+port registers and output register. The four 64x64 macros stand in a row
+along the north side of the central region, 12 um apart and 12 um below the
+core edge, beside the reference ingress that sends the increments.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Edge
+     - Signals
+     - Pins
+     - Placement
+   * - North
+     - ``vw_`` 268, ``rs_`` 75, ``sa_`` 12, ``core_clk``, ``core_rst_n``
+     - 357
+     - on M5 at 0.288 um (six tracks), ``core_clk`` at the centre of the
+       edge, ``vw_`` west of it and the rest east of it, 103 um in all, within
+       the central region
+   * - South
+     - ``pp_``
+     - 1,547
+     - over the middle 300 um, on M5 and M7 alternately, 0.194 um apart, each
+       pin on the nearest track of its layer, in the order handed to setup
+   * - West
+     - ``rp_`` 75, ``reg_clk``, ``reg_rst_n``, ``scan_`` 24, ``scan_en``,
+       ``test_mode``
+     - 103
+     - on M4 at 0.96 um (20 tracks), centred on the edge
+
+On the south edge each layer carries one pin in 0.388 um, about every eighth
+M5 track (0.048 um) and every sixth M7 track (0.064 um). The middle 300 um of
+the south edge spans the central region and reaches about 54 um past each
+side of it, over the south macros of banks 3 and 4 and their channels. The
+macros block only M1 to M4. The order of the
+south pins is given in the SPRAY-PA interface specification, section South
+pin order.
+
+Crossbar wires and the read path
+--------------------------------
+
+The write bus (256 bits) and the four read ports (1,024 bits) run east and
+west in the central channel, with repeaters there, and on M6 over the macros.
+Each bank pair merges its two banks onto the read ports before they leave its
+channel. At a cut through a bank column the horizontal tracks are 675 on M4
+(in the channel only, because the macros block M4) and 1,968 on M6 over the
+full height, 2,643 in all, against 1,280 wires of the ports and the bus.
+
+The farthest bank is bank 0 (or bank 7). From its channel at x = 57 um to the
+centre of the central region at x = 284 um is about 227 um, the north macro's
+farthest pin is about 63 um above the middle of the horizontal channel, and a
+port register can sit up to about 50 um past the centre, so the longest read
+wire is about 330 um.
+
+The read path runs from the macro through the pair merge and the wire into a
+port register. It is the tightest path of the block and the first to read
+when placed timing misses, followed by the grant.
+
+.. list-table:: Read path estimate at SS (macro to port register)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - ps
+   * - Macro access, 218 ps plus 10% derate of the typical-only view
+     - 240
+   * - Pair merge, three AND-OR levels
+     - 135
+   * - 330 um of buffered wire at about 0.86 ps/um
+     - 284
+   * - Port register setup (scan flop)
+     - 45
+   * - 5% OCV on cells and wire after the macro
+     - 23
+   * - Setup uncertainty
+     - 25
+   * - Total, against 888.9 ps
+     - 752
+
+The macro clock arrives 40 to 80 ps ahead of the port registers, which adds
+that much to the slack of about 137 ps left by the estimate. If placed timing
+misses by more than the RTL can recover, a capture stage at the two edges of
+the central region adds one cycle of latency (eight in all, still within ten)
+and 2,048 flops. The lane steering from the port registers to the output
+register is short.
+
+SRAM timing budget
+------------------
+
+Every functional path into or out of an SRAM must close with at least 45 ps of
+slack, for setup and for hold. The macros have a typical view only, with 50 ps
+setup and hold on each input at all corners. Their clock pins are therefore
+placed 40 to 80 ps ahead of the registers that drive them, as a target of the
+clock tree. The command and write-data registers are central, so the input
+paths cross up to 330 um.
+
+.. list-table:: SRAM path budgets (estimate)
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path, corner
+     - Budget
+     - Margin
+   * - Into a macro, setup at SS
+     - 888.9 - 25 uncertainty - 50 setup - 80 early macro clock = 734 ps for
+       clock to output, wire and collar, about 395 ps used
+     - about 340 ps
+   * - Into a macro, hold at FF
+     - 50 hold + 8 uncertainty - 40 early macro clock = 18 ps required, so a
+       path needs at least 63 ps of delay for 45 ps of slack
+     - delay cells where short
+   * - Out of a macro, setup at SS
+     - see the read path estimate
+     - about 137 ps before the early clock
+
+Short input paths that still miss hold get delay cells, and those are counted
+in the cell estimate.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the north edge and is balanced to the
+registers in the central region and the bank channels. The 20 macro clock pins
+are the exception: they are placed 40 to 80 ps ahead, which gives the hold
+margin into the macros and setup margin out of them. ``reg_clk`` enters on the
+west edge and clocks only the register bridge in the west strip. Clock
+gating uses the kit's integrated clock gate behind the ``clock_gate`` wrapper,
+opened by ``scan_en`` in shift mode. The RTL as written instantiates no clock
+gate, and the wide registers use load enables.
+
+Power grid and IR drop
+----------------------
+
+Power uses the M1 and M2 rails of the cell rows, M5 straps and a mesh on M8
+and M9 that carries the block's supply pins. The M5 straps are 10.8 um apart
+over the cells, 5.4 um apart over the vertex macros and 2.7 um apart over the
+slot-table macros, where they take the macros' M4 supply pins up to the mesh.
+The mesh straps are 1.6 um wide at a pitch of 20 um. M6 over the macros is
+kept for signals, and signals route on M2 to M7.
+Static IR drop must stay within 3% per rail, which is 18.9 mV at 0.63 V, from
+the block's supply pins to each cell and macro. The chip's own grid drop down
+to those pins adds to it and is budgeted at the chip level.
+
+.. list-table:: IR budget (estimate)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - 16 vertex macros at 1.8 mW
+     - 28.8 mW
+   * - 4 slot-table macros at 0.7 mW
+     - 2.8 mW
+   * - One bank column (two macros), at 0.63 V
+     - 3.6 mW, 5.7 mA
+   * - Share of the M8 and M9 mesh
+     - 1% (6.3 mV)
+   * - Share of the straps, vias and M1 and M2 rails
+     - 2% (12.6 mV)
+
+The cell power comes from the activity of the workload run and replaces the
+estimate when the grid is analysed.
+
+Threshold voltages
+------------------
+
+Synthesis may use LVT, RVT and SLVT cells. Flops and clock buffers are taken
+from one Vt. SLVT must stay at or below 35% of cells, that is about 17,500 of
+50,000, and is expected only on the read path and the grant. The measured
+share is recorded in runs/.
+
+Flop budget and scan chains
+---------------------------
+
+The first estimate was about 7,500 flops. The RTL as written holds about
+10,300, counted after elaboration and before synthesis, mainly because the
+delta buffer of the count unit has 32 entries.
+
+.. list-table:: Flops by unit (counted from the RTL)
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Unit
+     - Estimate
+     - RTL
+   * - Output register (``prim_out``)
+     - 1,546
+     - 1,616
+   * - Port registers and skid entry (``read_xbar``)
+     - 2,048
+     - 2,048
+   * - Count unit
+     -
+     - 2,088
+   * - Write buffer (``vw_ingress``)
+     - 1,064
+     - 1,164
+   * - Written scoreboard
+     - 1,024
+     - 1,024
+   * - Reference queue
+     - 584
+     - 624
+   * - Walker, reference ingress, pair preparation, arbiter, banks, collars
+     -
+     - 1,504
+   * - Registers, BIST controller, allocator, synchronizers
+     -
+     - 248
+   * - Control (the three rows above)
+     - about 1,200
+     - 3,840
+   * - Total
+     - about 7,500
+     - about 10,300
+
+The ``reg_clk`` chain holds the register side of the bridge and its
+synchronizers, about 80 flops. The eleven ``core_clk`` chains of at most 1,000
+flops hold 11,000, so about 10,200 core flops give about 930 a chain and leave
+7% spare, against the third that the first estimate left. A growth of more than
+about 800 flops needs a change of the count unit's buffer or the chain count.
+The flop counts after synthesis and placement, and the chain lengths after
+scan insertion, are recorded in runs/.
