@@ -1,0 +1,46 @@
+export DESIGN_NAME = spray_pa
+export DESIGN_NICKNAME = spray_pa
+export PLATFORM = asap7
+
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export SDC_FILE = $(FLOW_DIR)../constraints/flow.sdc
+
+# libraries
+# the first threshold gives flops, clock buffers, taps and ties
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# outline
+# core 612.252 x 136.080 um: 38,325 um2 of cells, scan twins and macros at 46%
+# utilization, 4.5:1
+export DIE_AREA = 0 0 614.412 138.240
+export CORE_AREA = 1.080 1.080 613.332 137.160
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)layout_checks.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
