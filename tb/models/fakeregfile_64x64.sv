@@ -1,6 +1,4 @@
-module fakeregfile_64x64
-  import macro_fault_pkg::*;
-(
+module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [5:0] raddr_in,
   input  logic ren_in,
@@ -11,6 +9,8 @@ module fakeregfile_64x64
   input  logic [63:0] wmask_in,
   input  logic wclk
 );
+
+  import macro_fault_pkg::*;
 
   logic [63:0] memory [64];
   logic [63:0] read_data;
