@@ -1,6 +1,7 @@
 module prim_out (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic m1_valid,
   input  logic [1:0] m1_tri_valid,
@@ -47,6 +48,8 @@ module prim_out (
   logic x_valid;
   logic skid_valid;
   logic output_load;
+  logic skid_clk;
+  logic vertex_clk;
 
   assign m1_control.tri_valid = m1_tri_valid;
   assign m1_control.winding = m1_winding;
@@ -94,10 +97,15 @@ module prim_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_control <= x_control;
-    end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_control <= x_control;
   end
 
   assign use_skid = skid_valid;
@@ -121,13 +129,28 @@ module prim_out (
     end
   end
 
+  clock_gate u_vertex_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (vertex_clk)
+  );
+
+  always_ff @(posedge vertex_clk) begin
+    pp_vertex <= lane_data;
+  end
+
+  // triangles sent, counted one cycle after the transfer
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      pp_vertex <= lane_data;
+    if (rst) begin
+      triangles_sent <= 2'd0;
+    end else if (pp_valid && pp_ready) begin
+      triangles_sent <= 2'(pp_tri_valid[0]) + 2'(pp_tri_valid[1]);
+    end else begin
+      triangles_sent <= 2'd0;
     end
   end
 
-  assign triangles_sent = (pp_valid & pp_ready) ? 2'(pp_tri_valid[0]) + 2'(pp_tri_valid[1]) : 2'd0;
   assign idle = ~m2_valid & ~x_valid & ~skid_valid & ~pp_valid;
 
 endmodule

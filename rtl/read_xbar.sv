@@ -2,6 +2,7 @@ module read_xbar #(
   parameter int NUM_BANKS = 8
 ) (
   input  logic clk,
+  input  logic scan_en,
 
   input  logic [NUM_BANKS-1:0][3:0][255:0] bank_port_data,
   input  logic [3:0] port_load,
@@ -18,6 +19,7 @@ module read_xbar #(
   logic [3:0][255:0] port_register;
   logic [3:0][255:0] skid_register;
   logic [3:0][255:0] source;
+  logic skid_clk;
 
   // bank pair merge, then the merge of the pairs
   // only one bank drives a port in a cycle, so the merge is a plain AND-OR
@@ -36,18 +38,33 @@ module read_xbar #(
   end
 
   // port registers and skid entry
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (port_load[p]) begin
-        port_register[p] <= port_in[p];
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic port_clk;
+    logic [255:0] port_q;
+
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_q <= port_in[p];
     end
+
+    assign port_register[p] = port_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_register <= port_register;
-    end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_register <= port_register;
   end
 
   // lane steering

@@ -40,6 +40,8 @@ module ref_queue
   logic head_from_input;
   logic push;
   logic pop;
+  logic head_load;
+  logic head_clk;
 
   assign out_valid = head_valid_q | in_valid;
   assign out_beat = head_valid_q ? head_beat_q : in_beat;
@@ -72,11 +74,20 @@ module ref_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign head_load = head_from_array | head_from_input;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_from_array) begin
       head_beat_q <= entry_beat_q[read_q];
       head_bound_q <= entry_bound_q[read_q];
-    end else if (head_from_input) begin
+    end else begin
       head_beat_q <= in_beat;
       head_bound_q <= in_bound;
     end
@@ -84,11 +95,25 @@ module ref_queue
 
   // The free entry at write_q takes every incoming beat. Only the pointer
   // depends on the walker taking it.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry_beat_q[write_q] <= in_beat;
-      entry_bound_q[write_q] <= in_bound;
+  for (genvar e = 0; e < ARRAY; e++) begin : g_entry
+    logic entry_clk;
+    beat_t beat_q;
+    logic [1:0] bound_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_q == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat_q <= in_beat;
+      bound_q <= in_bound;
     end
+
+    assign entry_beat_q[e] = beat_q;
+    assign entry_bound_q[e] = bound_q;
   end
 
   assign occupancy = {3'd0, head_valid_q} + {1'b0, stored_q};

@@ -266,6 +266,7 @@ module spray_pa
   ) u_vw_ingress (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .hold            (hold),
     .vw_valid        (vw_valid),
     .vw_ready        (vw_ready),
@@ -389,6 +390,7 @@ module spray_pa
     .NUM_BANKS (NUM_BANKS)
   ) u_read_xbar (
     .clk            (clk),
+    .scan_en        (scan_en),
     .bank_port_data (bank_port_data),
     .port_load      (port_load),
     .skid_load      (skid_load),
@@ -400,6 +402,7 @@ module spray_pa
   prim_out u_prim_out (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .m1_valid       (m1_valid),
     .m1_tri_valid   (m1_tri_valid),
     .m1_winding     (m1_winding),

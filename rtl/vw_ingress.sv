@@ -5,6 +5,7 @@ module vw_ingress
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic hold,
 
   input  logic vw_valid,
@@ -70,10 +71,29 @@ module vw_ingress
   assign accept = vw_valid & vw_ready;
 
   // acceptance
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic entry_clk;
+    logic [9:0] slot_q;
+    logic [255:0] data_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (accept && tail == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot_q <= vw_slot;
+      data_q <= vw_data;
+    end
+
+    assign entry_slot[e] = slot_q;
+    assign entry_data[e] = data_q;
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      entry_slot[tail] <= vw_slot;
-      entry_data[tail] <= vw_data;
       check_index <= tail;
       check_alloc_seq <= alloc_seq;
       check_release_seq <= release_seq;
