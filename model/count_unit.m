@@ -43,6 +43,7 @@ type
     entry: entry_t;
     word: word_t;
     data: array [field_t] of count_t;
+    delta: array [field_t] of delta_t;
   end;
 
 var
@@ -68,6 +69,7 @@ var
   merge: array [word_t] of record_t;
   buffer: array [entry_t] of entry_rec_t;
   read_stage: array [macro_t] of stage_t;
+  data_stage: array [macro_t] of stage_t;
   write_stage: array [macro_t] of stage_t;
   table: array [word_t] of array [field_t] of count_t;
   nonzero_words: word_count_t;
@@ -163,6 +165,7 @@ begin
   stage.word := 0;
   for f: field_t do
     stage.data[f] := 0;
+    stage.delta[f] := 0;
   end;
 end;
 
@@ -202,6 +205,7 @@ begin
   end;
   for m: macro_t do
     clear_stage(read_stage[m]);
+    clear_stage(data_stage[m]);
     clear_stage(write_stage[m]);
   end;
   nonzero_words := 0;
@@ -318,7 +322,7 @@ begin
         load_valid := true;
         load_word := write_stage[m].word;
         for f: field_t do
-          load[f] := write_stage[m].data[f] + entry_delta(write_stage[m].word, f);
+          load[f] := write_stage[m].data[f] + write_stage[m].delta[f];
         end;
       else
         old_nonzero := false;
@@ -327,7 +331,8 @@ begin
           if write_stage[m].data[f] != 0 then
             old_nonzero := true;
           end;
-          next_table[write_stage[m].word][f] := write_stage[m].data[f] + buffer[write_stage[m].entry].delta[f];
+          assert write_stage[m].delta[f] = buffer[write_stage[m].entry].delta[f] "eviction delta taken at the data stage";
+          next_table[write_stage[m].word][f] := write_stage[m].data[f] + write_stage[m].delta[f];
           if next_table[write_stage[m].word][f] != 0 then
             new_nonzero := true;
           end;
@@ -365,7 +370,8 @@ begin
     prefetch_word := word_next;
   end;
   for m: macro_t do
-    if (read_stage[m].valid & read_stage[m].prefetch) | (write_stage[m].valid & write_stage[m].prefetch) then
+    if (read_stage[m].valid & read_stage[m].prefetch) | (data_stage[m].valid & data_stage[m].prefetch) |
+       (write_stage[m].valid & write_stage[m].prefetch) then
       prefetch := false;
     end;
   end;
@@ -481,10 +487,18 @@ begin
   end;
 
   -- pipeline registers
+  -- the data stage registers the read word, and the pending delta of the word
+  -- with the records that merge in this cycle
   for m: macro_t do
-    write_stage[m] := read_stage[m];
+    write_stage[m] := data_stage[m];
+    if data_stage[m].valid then
+      for f: field_t do
+        write_stage[m].delta[f] := entry_delta(data_stage[m].word, f) + merge[data_stage[m].word].delta[f];
+      end;
+    end;
+    data_stage[m] := read_stage[m];
     if read_stage[m].valid then
-      write_stage[m].data := table[read_stage[m].word];
+      data_stage[m].data := table[read_stage[m].word];
     end;
   end;
   read_stage := next_read;

@@ -38,10 +38,15 @@ module count_unit
   // lanes at the input
   logic [RECORDS-1:0] lane_valid;
   logic [RECORDS-1:0][9:0] lane_slot;
+  logic [RECORDS-1:0][RECORDS-1:0] lane_word_equal;
   logic [RECORDS-1:0][RECORDS-1:0] same_word;
   logic [RECORDS-1:0] lane_first;
   logic [RECORDS-1:0] lane_has_inc;
   logic [RECORDS-1:0][FIELDS-1:0][3:0] lane_delta;
+  logic [RECORDS-1:0][FIELDS-1:0][2:0] lane_up;
+  logic [RECORDS-1:0][FIELDS-1:0][2:0] lane_down;
+  logic [RECORDS-1:0] lane_hit;
+  logic [RECORDS-1:0][4:0] lane_entry;
   logic [3:0] new_inc_records;
   logic [2:0] inc_lanes;
   logic [2:0] dec_lanes;
@@ -51,6 +56,9 @@ module count_unit
   logic [RECORDS-1:0][7:0] record_word;
   logic [RECORDS-1:0][FIELDS-1:0][3:0] record_delta;
   logic [3:0] inc_records;
+  logic [RECORDS-1:0] record_hit_ahead;
+  logic [RECORDS-1:0][4:0] record_hit_entry;
+  logic [RECORDS-1:0][4:0] record_entry;
 
   // delta buffer
   logic [ENTRIES-1:0] entry_valid;
@@ -62,12 +70,21 @@ module count_unit
 
   // merge into the buffer
   logic [RECORDS-1:0][ENTRIES-1:0] match;
-  logic [RECORDS-1:0] record_hit;
+  logic [RECORDS-1:0] record_allocated;
   logic [RECORDS-1:0] record_needs_entry;
-  logic [RECORDS-1:0][3:0] record_rank;
-  logic [ENTRIES-1:0][5:0] free_rank;
-  logic [5:0] free_count;
-  logic [4:0] needed_count;
+  logic [RECORDS-1:0][2:0] record_rank;
+  logic [RECORDS-1:0][ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0][5:0] free_up;
+  logic [ENTRIES-1:0][5:0] free_down;
+  logic [ENTRIES-1:0][5:0] free_up_next;
+  logic [ENTRIES-1:0][5:0] free_down_next;
+  logic [5:0] free_total;
+  logic [5:0] free_left;
+  logic [5:0] taken_up;
+  logic [5:0] taken_down;
+  logic [TABLE_MACROS-1:0] entry_freed;
+  logic [5:0] freed_count;
+  logic [5:0] free_shift;
   logic [ENTRIES-1:0] entry_hit;
   logic [ENTRIES-1:0] entry_new;
   logic [ENTRIES-1:0][7:0] new_word;
@@ -82,14 +99,23 @@ module count_unit
   logic [TABLE_MACROS-1:0] read_valid;
   logic [TABLE_MACROS-1:0][4:0] read_entry;
   logic [TABLE_MACROS-1:0][5:0] read_row;
+  logic [TABLE_MACROS-1:0] data_valid;
+  logic [TABLE_MACROS-1:0][4:0] data_entry;
+  logic [TABLE_MACROS-1:0][5:0] data_row;
+  logic [TABLE_MACROS-1:0][63:0] read_data_q;
+  logic [TABLE_MACROS-1:0][FIELDS-1:0][3:0] data_merge;
   logic [TABLE_MACROS-1:0] write_valid;
   logic [TABLE_MACROS-1:0][4:0] write_entry;
   logic [TABLE_MACROS-1:0][5:0] write_row;
   logic [TABLE_MACROS-1:0] pick_valid;
   logic [TABLE_MACROS-1:0][4:0] pick_entry;
+  logic [TABLE_MACROS-1:0][ENTRIES-1:0] pick_candidate;
+  logic [TABLE_MACROS-1:0][5:0] pick_row;
   logic [TABLE_MACROS-1:0][FIELDS-1:0][7:0] write_delta;
   logic prefetch_read_valid;
   logic [7:0] prefetch_read_word;
+  logic prefetch_data_valid;
+  logic [7:0] prefetch_data_word;
   logic prefetch_write_valid;
   logic [7:0] prefetch_write_word;
   logic prefetch_issue;
@@ -123,6 +149,9 @@ module count_unit
   logic [FIELDS-1:0][3:0] record_current;
   logic [FIELDS-1:0][3:0] record_next;
   logic [FIELDS-1:0][7:0] load_delta;
+  logic [FIELDS-1:0][7:0] data_lookup;
+  logic [FIELDS-1:0][3:0] data_record;
+  logic [FIELDS-1:0][3:0] load_record;
   logic [FIELDS-1:0][15:0] load_count;
   logic [63:0] load_data;
 
@@ -151,9 +180,14 @@ module count_unit
   assign lane_slot = {dec_slot, inc_slot};
 
   always_comb begin
+    lane_word_equal = '0;
+    for (int l = 0; l < RECORDS; l++) begin
+      for (int j = l; j < RECORDS; j++)
+        lane_word_equal[l][j] = lane_slot[j][9:2] == lane_slot[l][9:2];
+    end
     for (int l = 0; l < RECORDS; l++) begin
       for (int j = 0; j < RECORDS; j++)
-        same_word[l][j] = lane_valid[j] & (lane_slot[j][9:2] == lane_slot[l][9:2]);
+        same_word[l][j] = lane_valid[j] & (j < l ? lane_word_equal[j][l] : lane_word_equal[l][j]);
     end
   end
 
@@ -166,15 +200,13 @@ module count_unit
       end
       lane_has_inc[l] = |same_word[l][5:0];
       for (int f = 0; f < FIELDS; f++) begin
-        lane_delta[l][f] = '0;
-        for (int j = 0; j < RECORDS; j++) begin
-          if (same_word[l][j] && lane_slot[j][1:0] == 2'(f)) begin
-            if (j < 6)
-              lane_delta[l][f] = lane_delta[l][f] + 4'd1;
-            else
-              lane_delta[l][f] = lane_delta[l][f] - 4'd1;
-          end
+        lane_up[l][f] = '0;
+        lane_down[l][f] = '0;
+        for (int j = 0; j < 6; j++) begin
+          lane_up[l][f] = lane_up[l][f] + 3'(same_word[l][j] && lane_slot[j][1:0] == 2'(f));
+          lane_down[l][f] = lane_down[l][f] + 3'(same_word[l][j + 6] && lane_slot[j + 6][1:0] == 2'(f));
         end
+        lane_delta[l][f] = 4'(lane_up[l][f]) - 4'(lane_down[l][f]);
       end
     end
   end
@@ -194,6 +226,28 @@ module count_unit
     end
   end
 
+  // find each record's entry a cycle ahead: the word has an entry at the merge
+  // if it has one now that is not being written back, or if a record in the
+  // merge stage holds the word now, in which case it gets that record's entry
+  always_comb begin
+    for (int l = 0; l < RECORDS; l++) begin
+      lane_hit[l] = 1'b0;
+      lane_entry[l] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_valid[e] && !entry_written_back[e] && entry_word[e] == lane_slot[l][9:2]) begin
+          lane_hit[l] = 1'b1;
+          lane_entry[l] = lane_entry[l] | 5'(e);
+        end
+      end
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_valid[r] && record_word[r] == lane_slot[l][9:2]) begin
+          lane_hit[l] = 1'b1;
+          lane_entry[l] = lane_entry[l] | record_entry[r];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
       record_valid <= '0;
@@ -208,34 +262,35 @@ module count_unit
     for (int l = 0; l < RECORDS; l++) begin
       record_word[l] <= lane_slot[l][9:2];
       record_delta[l] <= lane_delta[l];
+      record_hit_ahead[l] <= lane_hit[l];
+      record_hit_entry[l] <= lane_entry[l];
     end
   end
 
-  // match records against the buffer
+  // the free entries keep an order from cycle to cycle; increment records take
+  // entries from the bottom of it and decrement records from the top, so a
+  // rank counts at most five records and no count over the buffer is needed
   always_comb begin
-    for (int r = 0; r < RECORDS; r++) begin
-      for (int e = 0; e < ENTRIES; e++)
-        match[r][e] = record_valid[r] & entry_valid[e] & (entry_word[e] == record_word[r]);
-      record_hit[r] = |match[r];
-      record_needs_entry[r] = record_valid[r] & ~record_hit[r];
-    end
-  end
-
-  // each record without an entry takes the free entry of its rank
-  always_comb begin
+    for (int r = 0; r < RECORDS; r++)
+      record_needs_entry[r] = record_valid[r] & ~record_hit_ahead[r];
     for (int r = 0; r < RECORDS; r++) begin
       record_rank[r] = '0;
-      for (int j = 0; j < r; j++)
-        record_rank[r] = record_rank[r] + 4'(record_needs_entry[j]);
+      for (int j = (r < 6 ? 0 : 6); j < r; j++)
+        record_rank[r] = record_rank[r] + 3'(record_needs_entry[j]);
     end
-    free_count = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      free_rank[e] = free_count;
-      free_count = free_count + 6'(!entry_valid[e]);
+    for (int r = 0; r < RECORDS; r++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        match[r][e] = record_valid[r] & record_hit_ahead[r] & (record_hit_entry[r] == 5'(e));
+        allocate[r][e] = record_needs_entry[r] & ~entry_valid[e] &
+                         ((r < 6 ? free_up[e] : free_down[e]) == {3'b000, record_rank[r]});
+      end
+      record_allocated[r] = |allocate[r];
+      record_entry[r] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (match[r][e] || allocate[r][e])
+          record_entry[r] = record_entry[r] | 5'(e);
+      end
     end
-    needed_count = '0;
-    for (int r = 0; r < RECORDS; r++)
-      needed_count = needed_count + 5'(record_needs_entry[r]);
   end
 
   always_comb begin
@@ -250,7 +305,7 @@ module count_unit
           entry_hit[e] = 1'b1;
           hit_delta[e] = hit_delta[e] | record_delta[r];
         end
-        if (record_needs_entry[r] && !entry_valid[e] && free_rank[e] == {2'b00, record_rank[r]}) begin
+        if (allocate[r][e]) begin
           entry_new[e] = 1'b1;
           new_word[e] = new_word[e] | record_word[r];
           new_delta[e] = new_delta[e] | record_delta[r];
@@ -259,17 +314,70 @@ module count_unit
     end
   end
 
+  // next order: entries that stay free keep theirs, freed entries go after them
+  always_comb begin
+    taken_up = '0;
+    taken_down = '0;
+    for (int r = 0; r < 6; r++) begin
+      taken_up = taken_up + 6'(record_needs_entry[r]);
+      taken_down = taken_down + 6'(record_needs_entry[r + 6]);
+    end
+    for (int m = 0; m < TABLE_MACROS; m++) begin
+      entry_freed[m] = write_valid[m];
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_valid[r] && record_hit_ahead[r] && record_hit_entry[r] == write_entry[m])
+          entry_freed[m] = 1'b0;
+      end
+    end
+    freed_count = 6'($countones(entry_freed));
+    free_left = free_total - taken_up - taken_down;
+    free_shift = freed_count - taken_down;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_up_next[e] = free_up[e] - taken_up;
+      free_down_next[e] = free_down[e] + free_shift;
+    end
+    for (int m = 0; m < TABLE_MACROS; m++) begin
+      if (entry_freed[m]) begin
+        free_up_next[write_entry[m]] = free_left;
+        free_down_next[write_entry[m]] = '0;
+        for (int j = 0; j < TABLE_MACROS; j++) begin
+          if (j < m)
+            free_up_next[write_entry[m]] = free_up_next[write_entry[m]] + 6'(entry_freed[j]);
+          if (j > m)
+            free_down_next[write_entry[m]] = free_down_next[write_entry[m]] + 6'(entry_freed[j]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      free_total <= 6'(ENTRIES);
+      for (int e = 0; e < ENTRIES; e++) begin
+        free_up[e] <= 6'(e);
+        free_down[e] <= 6'(ENTRIES - 1 - e);
+      end
+    end else begin
+      free_total <= free_left + freed_count;
+      free_up <= free_up_next;
+      free_down <= free_down_next;
+    end
+  end
+
   // eviction picks: an entry untouched for AGE_LIMIT cycles, lowest index first
   always_comb begin
     entry_picked = '0;
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      pick_valid[m] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++)
+        pick_candidate[m][e] = entry_valid[e] & ~entry_evicting[e] & (entry_word[e][1:0] == 2'(m)) &
+                               (entry_age[e] == 2'(AGE_LIMIT));
+      pick_valid[m] = |pick_candidate[m];
       pick_entry[m] = '0;
-      for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (entry_valid[e] && !entry_evicting[e] && entry_word[e][1:0] == 2'(m) &&
-            entry_age[e] == 2'(AGE_LIMIT)) begin
-          pick_valid[m] = 1'b1;
-          pick_entry[m] = 5'(e);
+      pick_row[m] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (pick_candidate[m][e] && (e == 0 || !(|(pick_candidate[m] & ((32'd1 << e) - 32'd1))))) begin
+          pick_entry[m] = pick_entry[m] | 5'(e);
+          pick_row[m] = pick_row[m] | entry_word[e][7:2];
         end
       end
       // the prefetch owns the read port of its macro in its issue cycle
@@ -298,11 +406,9 @@ module count_unit
     if (rst || clearing) begin
       entry_valid <= '0;
       entry_evicting <= '0;
-      occupancy <= '0;
     end else begin
       entry_valid <= entry_valid_next;
       entry_evicting <= (entry_evicting & ~entry_written_back) | entry_picked;
-      occupancy <= 6'($countones(entry_valid_next));
     end
   end
 
@@ -337,55 +443,88 @@ module count_unit
         prefetch_target_evicting = 1'b1;
     end
     prefetch_issue = functional & ~(current_valid & next_valid) & ~prefetch_read_valid &
-                     ~prefetch_write_valid & ~prefetch_target_evicting;
+                     ~prefetch_data_valid & ~prefetch_write_valid & ~prefetch_target_evicting;
   end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
       prefetch_read_valid <= 1'b0;
+      prefetch_data_valid <= 1'b0;
       prefetch_write_valid <= 1'b0;
     end else begin
       prefetch_read_valid <= prefetch_issue;
-      prefetch_write_valid <= prefetch_read_valid;
+      prefetch_data_valid <= prefetch_read_valid;
+      prefetch_write_valid <= prefetch_data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     prefetch_read_word <= prefetch_target;
-    prefetch_write_word <= prefetch_read_word;
+    prefetch_data_word <= prefetch_read_word;
+    prefetch_write_word <= prefetch_data_word;
   end
 
   // eviction stages
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
       read_valid <= '0;
+      data_valid <= '0;
       write_valid <= '0;
     end else begin
       read_valid <= pick_valid;
-      write_valid <= read_valid;
+      data_valid <= read_valid;
+      write_valid <= data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
       read_entry[m] <= pick_entry[m];
-      read_row[m] <= entry_word[pick_entry[m]][7:2];
-      write_entry[m] <= read_entry[m];
-      write_row[m] <= read_row[m];
+      read_row[m] <= pick_row[m];
+      data_entry[m] <= read_entry[m];
+      data_row[m] <= read_row[m];
+      write_entry[m] <= data_entry[m];
+      write_row[m] <= data_row[m];
+    end
+  end
+
+  // the delta is taken at the data stage with the records that merge into the
+  // entry in that cycle, which is what the entry holds at the write
+  always_comb begin
+    for (int m = 0; m < TABLE_MACROS; m++) begin
+      data_merge[m] = '0;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_valid[r] && record_hit_ahead[r] && record_hit_entry[r] == data_entry[m])
+          data_merge[m] = data_merge[m] | record_delta[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < TABLE_MACROS; m++) begin
+      for (int f = 0; f < FIELDS; f++)
+        write_delta[m][f] <= entry_delta[data_entry[m]][f] + {{4{data_merge[m][f][3]}}, data_merge[m][f]};
+    end
+  end
+
+  // read data is registered before the add, for the macro output margin
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < TABLE_MACROS; m++) begin
+      if (data_valid[m] || (prefetch_data_valid && prefetch_data_word[1:0] == 2'(m)))
+        read_data_q[m] <= table_read_data[m];
     end
   end
 
   // macro ports
   always_comb begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      write_delta[m] = entry_delta[write_entry[m]];
       table_read_enable[m] = read_valid[m] | (prefetch_read_valid & (prefetch_read_word[1:0] == 2'(m)));
       table_read_address[m] = read_valid[m] ? read_row[m] : prefetch_read_word[7:2];
       table_write_enable[m] = write_valid[m] | clearing;
       table_write_address[m] = clearing ? clear_row : write_row[m];
       for (int f = 0; f < FIELDS; f++)
         table_write_data[m][16*f +: 16] = clearing ? 16'd0 :
-          table_read_data[m][16*f +: 16] + {{8{write_delta[m][f][7]}}, write_delta[m][f]};
+          read_data_q[m][16*f +: 16] + {{8{write_delta[m][f][7]}}, write_delta[m][f]};
     end
   end
 
@@ -452,7 +591,7 @@ module count_unit
   // nonzero words, updated one cycle after each eviction write
   always_ff @(posedge clk) begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      nonzero_old[m] <= |table_read_data[m];
+      nonzero_old[m] <= |read_data_q[m];
       nonzero_new[m] <= |table_write_data[m];
     end
   end
@@ -483,15 +622,31 @@ module count_unit
     end
   end
 
+  // the pending delta of a prefetched word is taken at the data stage, with the
+  // records that merge in that cycle, as for an eviction
   always_comb begin
-    load_delta = '0;
+    data_lookup = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid[e] && entry_word[e] == prefetch_write_word)
-        load_delta = load_delta | entry_delta[e];
+      if (entry_valid[e] && entry_word[e] == prefetch_data_word)
+        data_lookup = data_lookup | entry_delta[e];
     end
-    load_data = table_read_data[prefetch_write_word[1:0]];
+    data_record = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      if (record_valid[r] && record_word[r] == prefetch_data_word)
+        data_record = data_record | record_delta[r];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_delta <= data_lookup;
+    load_record <= data_record;
+  end
+
+  always_comb begin
+    load_data = read_data_q[prefetch_write_word[1:0]];
     for (int f = 0; f < FIELDS; f++)
-      load_count[f] = load_data[16*f +: 16] + {{8{load_delta[f][7]}}, load_delta[f]};
+      load_count[f] = load_data[16*f +: 16] + {{8{load_delta[f][7]}}, load_delta[f]} +
+                      {{12{load_record[f][3]}}, load_record[f]};
   end
 
   always_ff @(posedge clk) begin
@@ -586,20 +741,35 @@ module count_unit
       outstanding <= outstanding + 8'(inc_lanes) - 8'(dec_lanes);
   end
 
+  assign occupancy = 6'(ENTRIES) - free_total;
   assign reserved = 10'(occupancy) + 10'(nonzero_words) + 10'(nonzero_pending) + 10'(inc_records) + 10'(inc_lanes);
   assign count_ready = table_ready_q & (reserved <= 10'(ENTRIES - RESERVE)) &
                        (outstanding + 8'(inc_lanes) <= 8'(REFERENCE_LIMIT - RESERVE));
 
-  assign idle = table_ready_q & ~(|entry_valid) & ~(|record_valid) & ~(|read_valid) & ~(|write_valid) &
-                ~prefetch_read_valid & ~prefetch_write_valid & current_valid & next_valid &
+  assign idle = table_ready_q & ~(|entry_valid) & ~(|record_valid) & ~(|read_valid) & ~(|data_valid) &
+                ~(|write_valid) & ~prefetch_read_valid & ~prefetch_data_valid & ~prefetch_write_valid &
+                current_valid & next_valid &
                 ~(|inc_valid) & ~(|dec_valid);
 
   // the reservation must keep a free entry for every record
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (6'(needed_count) <= free_count);
+      assert ((record_needs_entry & ~record_allocated) == '0);
+      assert ($countones(entry_new) == $countones(record_needs_entry));
+      for (int r = 0; r < RECORDS; r++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (match[r][e])
+            assert (entry_valid[e] && entry_word[e] == record_word[r]);
+          if (allocate[r][e])
+            assert (!entry_valid[e]);
+          if (record_needs_entry[r] && entry_valid[e])
+            assert (entry_word[e] != record_word[r]);
+        end
+      end
       assert (check_seq == release_seq + 11'(release_valid_q));
     end
+    if (!rst && !clearing && table_ready_q)
+      assert (6'($countones(~entry_valid)) == free_total);
   end
 
 endmodule
