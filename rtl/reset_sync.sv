@@ -1,7 +1,8 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic reset_next
 );
 
   logic released;
@@ -19,5 +20,6 @@ module reset_sync (
   end
 
   assign reset = tree[1];
+  assign reset_next = tree[0];
 
 endmodule

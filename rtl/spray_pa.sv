@@ -50,6 +50,7 @@ module spray_pa
 
   logic clk;
   logic rst;
+  logic rst_next;
   logic reg_rst;
   logic hold;
 
@@ -127,18 +128,25 @@ module spray_pa
 
   // clocks and resets
   reset_sync u_core_reset (
-    .clk     (core_clk),
-    .reset_n (core_rst_n),
-    .reset   (rst)
+    .clk        (core_clk),
+    .reset_n    (core_rst_n),
+    .reset      (rst),
+    .reset_next (rst_next)
   );
 
   reset_sync u_reg_reset (
-    .clk     (reg_clk),
-    .reset_n (reg_rst_n),
-    .reset   (reg_rst)
+    .clk        (reg_clk),
+    .reset_n    (reg_rst_n),
+    .reset      (reg_rst),
+    .reset_next ()
   );
 
-  assign hold = rst | ~table_ready | bist_running;
+  // hold is a flop so that the ready and valid ports are one gate from a
+  // register; it rises from the reset stage before rst, so no port is open in
+  // the first cycle of reset
+  always_ff @(posedge clk) begin
+    hold <= rst_next | ~table_ready | bist_running;
+  end
   assign block_idle = slots_idle & ingress_idle & queue_empty & walker_idle & datapath_idle;
 
   // front end
