@@ -234,14 +234,27 @@ module spray_pa_tb;
         || model.plan_next > model.bound || model.expected.size() > 0;
   endfunction
 
+  // values for the pins, applied at the falling edge
+  logic sa_ready_next = 1'b0;
+  logic vw_valid_next = 1'b0;
+  logic [9:0] vw_slot_next = '0;
+  logic [255:0] vw_data_next = '0;
+  logic rs_valid_next = 1'b0;
+  logic [59:0] rs_slot_next = '0;
+  logic [2:0] rs_count_next = '0;
+  logic [5:0] rs_restart_next = '0;
+  logic [2:0] rs_topology_next = '0;
+  logic rs_end_of_draw_next = 1'b0;
+  logic pp_ready_next = 1'b1;
+
   // upstream and downstream drivers, one process on core_clk
   always @(posedge core_clk) begin
     cycle++;
     if (in_reset) begin
-      sa_ready <= 1'b0;
-      vw_valid <= 1'b0;
-      rs_valid <= 1'b0;
-      pp_ready <= 1'b1;
+      sa_ready_next <= 1'b0;
+      vw_valid_next <= 1'b0;
+      rs_valid_next <= 1'b0;
+      pp_ready_next <= 1'b1;
       vw_busy = 0;
       rs_busy = 0;
       last_progress = cycle;
@@ -300,7 +313,7 @@ module spray_pa_tb;
       end
 
       // next cycle
-      sa_ready <= model.plan_next > model.bound && chance(sa_percent);
+      sa_ready_next <= model.plan_next > model.bound && chance(sa_percent);
 
       if (!vw_busy && write_queue.size() > 0 && chance(vw_percent)) begin
         int pick;
@@ -313,38 +326,54 @@ module spray_pa_tb;
           vw_busy = 1;
         end
       end
-      vw_valid <= vw_busy;
-      vw_slot <= vw_busy ? write_current.slot : 10'(random32());
-      vw_data <= write_current.data;
+      vw_valid_next <= vw_busy;
+      vw_slot_next <= vw_busy ? write_current.slot : 10'(random32());
+      vw_data_next <= write_current.data;
 
       if (!rs_busy && beat_fifo.size() > 0 && !rs_pause && chance(rs_percent))
         if (beat_bound(beat_fifo[0])) begin
           rs_current = beat_fifo.pop_front();
           rs_busy = 1;
         end
-      rs_valid <= rs_busy;
-      rs_count <= 3'(rs_current.count);
-      rs_topology <= 3'(rs_current.topology);
-      rs_end_of_draw <= rs_current.end_of_draw;
+      rs_valid_next <= rs_busy;
+      rs_count_next <= 3'(rs_current.count);
+      rs_topology_next <= 3'(rs_current.topology);
+      rs_end_of_draw_next <= rs_current.end_of_draw;
       for (int lane = 0; lane < 6; lane++) begin
-        rs_restart[lane] <= lane < rs_current.count && rs_current.restart[lane];
+        rs_restart_next[lane] <= lane < rs_current.count && rs_current.restart[lane];
         if (lane < rs_current.count && !rs_current.restart[lane])
-          rs_slot[10 * lane +: 10] <= rs_current.seq[lane] >= 0 ? 10'(rs_current.seq[lane] % RING) : rs_current.slot[lane];
+          rs_slot_next[10 * lane +: 10] <= rs_current.seq[lane] >= 0 ? 10'(rs_current.seq[lane] % RING) : rs_current.slot[lane];
         else
-          rs_slot[10 * lane +: 10] <= 10'(random32());
+          rs_slot_next[10 * lane +: 10] <= 10'(random32());
       end
 
       if (pp_hold_low)
-        pp_ready <= 1'b0;
+        pp_ready_next <= 1'b0;
       else if (stall_left > 0) begin
         stall_left--;
-        pp_ready <= 1'b0;
+        pp_ready_next <= 1'b0;
       end else if (chance(pp_stall_percent)) begin
         stall_left = random_below(pp_stall_max);
-        pp_ready <= 1'b0;
+        pp_ready_next <= 1'b0;
       end else
-        pp_ready <= 1'b1;
+        pp_ready_next <= 1'b1;
     end
+  end
+
+  // inputs change half a cycle before the rising edge that samples them, so a
+  // register clocked on the falling edge would take the values of the cycle before
+  always @(negedge core_clk) begin
+    sa_ready <= sa_ready_next;
+    vw_valid <= vw_valid_next;
+    vw_slot <= vw_slot_next;
+    vw_data <= vw_data_next;
+    rs_valid <= rs_valid_next;
+    rs_slot <= rs_slot_next;
+    rs_count <= rs_count_next;
+    rs_restart <= rs_restart_next;
+    rs_topology <= rs_topology_next;
+    rs_end_of_draw <= rs_end_of_draw_next;
+    pp_ready <= pp_ready_next;
   end
 
   // hang watchdog
@@ -1295,6 +1324,104 @@ module spray_pa_tb;
       expect_errors($sformatf("ERROR[%0d] cleared", bit_index));
       legal_draw();
     end
+
+    // slots outside the open range in every lane, with the range inside the ring and across its end
+    range_lanes("inside the ring", -1);
+    range_lanes("across the end of the ring", 1000);
+  endtask
+
+  // new slots are taken until the next one is the given slot; -1 keeps the
+  // next hundred slots clear of the end of the ring
+  task automatic advance_to(int slot);
+    int vertices [$];
+    if (slot < 0)
+      slot = model.plan_next % RING > 900 ? 0 : model.plan_next % RING;
+    sequence_of(0, (slot - model.plan_next % RING + RING) % RING, vertices);
+    if (vertices.size() > 0) begin
+      send_draw(TOPO_LIST_ADJ, vertices);
+      wait_quiet();
+    end
+  endtask
+
+  // one lane names a slot that is not open, the other five open slots; the beat is dropped
+  task automatic bad_lane(int lane, logic [9:0] bad_slot, int open [$], int first, bit writes_held, string what);
+    int seqs [$];
+    logic [9:0] slots [$];
+    for (int k = 0; k < 6; k++) begin
+      seqs.push_back(k == lane ? -1 : open[first + k]);
+      slots.push_back(k == lane ? bad_slot : 10'(open[first + k] % RING));
+    end
+    send_raw(TOPO_LIST, 6, seqs, slots, 1);
+    wait_accepted();
+    if (writes_held)
+      wait_cycles(12);
+    else
+      wait_quiet();
+    expect_errors($sformatf("%s, lane %0d, slot %0d", what, lane, bad_slot));
+    reg_write(REG_ERROR, 32'h1 << ERR_RS_RANGE);
+  endtask
+
+  task automatic range_lanes(string where, int wrap_slot);
+    int open [$];
+    int seqs [$];
+    logic [9:0] slots [$];
+    int first_open;
+
+    // never allocated, and released
+    advance_to(wrap_slot);
+    for (int k = 0; k < 40; k++)
+      open.push_back(model.plan_vertex(20000 + k));
+    wait_bound();
+    wait_cycles(8);
+    first_open = open[0];
+    for (int lane = 0; lane < 6; lane++) begin
+      bad_lane(lane, 10'((model.plan_next + 3 + 97 * lane) % RING), open, 0, 0, {"slot not yet allocated, ", where});
+      bad_lane(lane, 10'((first_open - 1 - 53 * lane + RING) % RING), open, 0, 0, {"released slot, ", where});
+    end
+    name_once(open);
+
+    // closed but still allocated, because its pair waits for a vertex write
+    for (int lane = 0; lane < 6; lane++) begin
+      logic [31:0] data;
+      advance_to(wrap_slot < 0 ? -1 : wrap_slot + 17);
+      vw_percent = 0;
+      open.delete();
+      for (int k = 0; k < 9; k++)
+        open.push_back(model.plan_vertex(20100 + k));
+      while (model.bound < model.plan_next)
+        @(posedge core_clk);
+      seqs = '{open[0], open[1], open[2]};
+      slots = '{10'(open[0] % RING), 10'(open[1] % RING), 10'(open[2] % RING)};
+      send_raw(TOPO_LIST, 3, seqs, slots, 1);
+      wait_accepted();
+      wait_cycles(6);
+      bad_lane(lane, 10'(open[1] % RING), open, 3, 1, {"closed slot, ", where});
+      reg_read(REG_SLOTS, data);
+      if (int'(data[10:0]) < model.plan_next - open[0])
+        fail($sformatf("cycle %0d: slot %0d released before it was written, SLOTS %08h", cycle, open[0] % RING, data));
+      vw_percent = 100;
+      wait_quiet();
+      open = open[3:8];
+      name_once(open);
+    end
+    expect_released();
+    expect_errors({"after the range checks, ", where});
+  endtask
+
+  // open slots are named once in a draw and so released
+  task automatic name_once(int open [$]);
+    int seqs [$];
+    logic [9:0] slots [$];
+    foreach (open[k]) begin
+      seqs.push_back(open[k]);
+      slots.push_back(10'(open[k] % RING));
+      if (seqs.size() == 6 || k == open.size() - 1) begin
+        send_raw(TOPO_LIST_ADJ, seqs.size(), seqs, slots, k == open.size() - 1);
+        seqs.delete();
+        slots.delete();
+      end
+    end
+    wait_quiet();
   endtask
 
   // memory test
@@ -1403,6 +1530,84 @@ module spray_pa_tb;
     send_draw(TOPO_FAN, vertices);
     mesh(20, 5, vertices);
     send_draw(TOPO_LIST, vertices);
+    wait_quiet();
+    expect_released();
+
+    // a start while a run is in progress is refused and the run completes
+    reg_write(REG_ERROR, 32'hFF);
+    reg_write(REG_BIST_CONTROL, 32'h1);
+    reg_write(REG_BIST_CONTROL, 32'h1);
+    model.errors_expected |= 1 << ERR_BIST_REFUSED;
+    reg_read(REG_BIST_STATUS, data);
+    if (data[2] !== 1'b1)
+      fail($sformatf("cycle %0d: BIST_STATUS %08h after a start during a run", cycle, data));
+    expect_errors("start during a run");
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, data);
+        polls++;
+      end while (data[1] !== 1'b0 && polls < 2000);
+    end
+    expect_reg(REG_BIST_STATUS, 32'h7, 32'h7, "BIST_STATUS after a run with a refused start");
+    wait_ready();
+    reg_write(REG_ERROR, 32'hFF);
+
+    // a slot taken in the cycles around a start, before or after the ports close
+    for (int offset = 2; offset < 20; offset++)
+      start_against_allocation(offset);
+    mesh(12, 4, vertices);
+    send_draw(TOPO_LIST, vertices);
+  endtask
+
+  task automatic start_against_allocation(int offset);
+    logic [31:0] data;
+    int vertices [$];
+    int taken;
+    bit closed_first;
+    taken = model.bound;
+    closed_first = 0;
+    fork
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      begin
+        wait (rp_req === 1'b1);
+        wait_cycles(offset);
+        vertices = '{0};
+        prefetch(vertices);
+        while (model.bound == taken) begin
+          @(negedge core_clk);
+          if (sa_valid === 1'b0 && model.bound == taken)
+            closed_first = 1;
+        end
+      end
+    join
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, data);
+        polls++;
+      end while (data[1] !== 1'b0 && polls < 2000);
+    end
+    reg_read(REG_BIST_STATUS, data);
+    if (closed_first) begin
+      if (data[2:0] !== 3'b011)
+        fail($sformatf("cycle %0d: BIST_STATUS %08h, a start %0d cycles before the slot was taken was not run",
+                       cycle, data, offset));
+    end else begin
+      model.errors_expected |= 1 << ERR_BIST_REFUSED;
+      if (data[2] !== 1'b1)
+        fail($sformatf("cycle %0d: BIST_STATUS %08h, a slot taken before the ports closed did not abandon the start (offset %0d)",
+                       cycle, data, offset));
+    end
+    wait_ready();
+    vertices = '{0};
+    send_draw(TOPO_LIST, vertices);
+    wait_quiet();
+    expect_released();
+    expect_errors($sformatf("start against a slot allocation, offset %0d", offset));
+    reg_write(REG_ERROR, 32'hFF);
   endtask
 
   task automatic fault_run(string path, int stuck_bit, bit stuck_value, logic [31:0] expected);
@@ -1638,6 +1843,16 @@ module spray_pa_tb;
     reg_write(REG_CONVENTION, 32'h0000_0200);
     mesh(40, 6, vertices);
     send_draw(TOPO_LIST, vertices);
+    wait_quiet();
+
+    // the largest window keeps about 960 slots allocated, so each slot is taken
+    // and written again while the slot 64 after it still waits for release
+    reg_write(REG_CONVENTION, 32'h0000_03C0);
+    sequence_of(0, 2200, vertices);
+    send_draw(TOPO_STRIP, vertices);
+    wait_quiet();
+    expect_errors("strip with a window of 960");
+    reg_write(REG_CONVENTION, 32'h0000_0200);
   endtask
 
   // slots named in scattered slot-table words, one beat a cycle
@@ -1669,6 +1884,55 @@ module spray_pa_tb;
         slot = (word * 4 + (beat / 4) % 4) % RING;
         lanes.push_back(slot_vertex[slot]);
       end
+      send_lanes(TOPO_LIST_ADJ, lanes, beat == beats - 1);
+    end
+  endtask
+
+  // each lane names a word of the last beat, a word not named lately, or restarts
+  task automatic mixed_words(int beats);
+    int vertices [$];
+    int pool;
+    int first_word;
+    int slot_vertex [int];
+    int lanes [$];
+    int last_words [$];
+    int words [$];
+    int word;
+    int turn;
+    int choice;
+    pool = 104;
+    sequence_of(0, pool, vertices);
+    prefetch(vertices);
+    wait_bound();
+    first_word = (model.vertex_seq[0] % RING + 3) >> 2;
+    for (int index = 0; index < pool; index++)
+      slot_vertex[model.vertex_seq[index] % RING] = index;
+    for (int index = 0; index < pool; index += 6) begin
+      lanes.delete();
+      for (int lane = 0; lane < 6; lane++)
+        lanes.push_back(index + lane < pool ? index + lane : pool - 1);
+      send_lanes(TOPO_LIST_ADJ, lanes, 0);
+    end
+    turn = 0;
+    for (int beat = 0; beat < beats; beat++) begin
+      lanes.delete();
+      words.delete();
+      for (int lane = 0; lane < 6; lane++) begin
+        choice = random_below(8);
+        if (choice == 0) begin
+          lanes.push_back(-1);
+          continue;
+        end
+        if (choice <= 3 && last_words.size() > 0)
+          word = last_words[random_below(last_words.size())];
+        else begin
+          word = first_word + turn % 24;
+          turn += 5;
+        end
+        words.push_back(word);
+        lanes.push_back(slot_vertex[(word * 4 + random_below(4)) % RING]);
+      end
+      last_words = words;
       send_lanes(TOPO_LIST_ADJ, lanes, beat == beats - 1);
     end
   endtask
@@ -1715,6 +1979,17 @@ module spray_pa_tb;
     fifo_depth = 16;
     scattered_words(240);
     wait_quiet();
+    mixed_words(240);
+    wait_quiet();
+
+    // the same under stalls, so decrements arrive after their words have left the buffer
+    pp_stall_percent = 25;
+    pp_stall_max = 16;
+    scattered_words(200);
+    wait_quiet();
+    mixed_words(200);
+    wait_quiet();
+    pp_stall_percent = 0;
     mesh(64, 20, vertices);
     send_draw(TOPO_LIST, vertices);
   endtask
