@@ -136,3 +136,5 @@ flow-reports:
 flow-picture:
 	PICTURE_DEF=$(RESULTS)/$(PLACED_STAGE).def PICTURE_FILE=$(FLOW_WORK)/spray_pa_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(FLOW_WORK)/spray_pa_placed.png -rd target=$(FLOW_WORK)/spray_pa_placed_small.png \
+	  -r flow/picture_scale.py > $(FLOW_WORK)/picture_scale.log 2>&1 || { tail -20 $(FLOW_WORK)/picture_scale.log; exit 1; }
