@@ -19,7 +19,7 @@ report_checks -path_delay max -path_group core_clk -group_path_count 200 -endpoi
 
 # the SRAM read path first
 set read_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256"] -filter "direction == output"]
-report_checks -path_delay max -through $read_pins -to [get_cells {u_read_xbar.port_register*}] -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/sram_read_path.rpt
+report_checks -path_delay max -through $read_pins -to [get_cells {u_read_xbar.g_port*.port_q*}] -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/sram_read_path.rpt
 report_checks -path_delay max -through $read_pins -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/sram_out_path.rpt
 set write_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256"] -filter "direction == input"]
 report_checks -path_delay max -to $write_pins -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/sram_input_path.rpt
