@@ -1,0 +1,62 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/spray_pa.toml
+SIGNOFF_OUT := build/signoff
+JOBS ?= 8
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MODEL_FILES := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TEST ?= workload
+SEED ?= 1
+
+include tools/flow.mk
+
+.PHONY: help ci lint sim function early model
+
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make lint        lint the RTL"
+	@echo "make sim TEST=x  one bench run (workload, topologies, latency, stalls, ...)"
+	@echo "make function    signoff's lock, design, bench and mutant checks"
+	@echo "make model       the Murphi models of the slot protocol and the count unit"
+	@echo "make synth | floorplan | place | flow-reports | flow-picture"
+
+# continuous integration
+ci: function flow-ci equivalence early
+
+# rtl and bench
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --top-module spray_pa $(RTL_FILES) tb/models/macro_fault_pkg.sv $(MODEL_FILES) $(CELL_MODELS) 2>&1 | grep -E "^%(Error|Warning)" | grep -v "asap7sc7p5t" || true
+
+SIM_DIR := build/sim
+sim: $(SIM_DIR)/spray_pa_tb
+	$(SIM_DIR)/spray_pa_tb +test=$(TEST) +seed=$(SEED) +period_ns=0.8889
+
+$(SIM_DIR)/spray_pa_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 8 \
+	  --Mdir $(SIM_DIR)/obj --top-module spray_pa_tb -o ../spray_pa_tb \
+	  $(RTL_FILES) $(CELL_MODELS) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+# sign-off checks on the sources
+function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(RESULTS)/3_3_place_gp.def
+	signoff run $(CONFIG) -j $(JOBS) --early $(RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# protocol models, outside continuous integration; the reserve run checks the
+# count buffer's reservation on a bounded depth
+MODEL_DIR := build/model
+MODEL_RUN = rumur --threads 4 $(2) $(1).m --output $(1).c && cc -O2 -mcx16 -o $(1) $(1).c -lpthread && timeout 300 ./$(1) > $(1).log 2>&1; status=$$?; tail -4 $(1).log; exit $$status
+model:
+	rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	cp model/slot_protocol.m model/count_unit.m $(MODEL_DIR)/
+	sed -e 's/SLOTS_PER_WORD: 2;/SLOTS_PER_WORD: 1;/' -e 's/ENTRIES: 2;/ENTRIES: 3;/' -e '/^liveness/,$$d' \
+	  model/count_unit.m > $(MODEL_DIR)/count_unit_reserve.m
+	cd $(MODEL_DIR) && ( $(call MODEL_RUN,slot_protocol) )
+	cd $(MODEL_DIR) && ( $(call MODEL_RUN,count_unit) )
+	cd $(MODEL_DIR) && ( $(call MODEL_RUN,count_unit_reserve,--bound 16) )
