@@ -18,7 +18,7 @@ module ref_queue
   output logic empty
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
   localparam int ARRAY = DEPTH - 1;
 
   // The oldest stored beat waits in a head register, so the walker sees
@@ -29,9 +29,9 @@ module ref_queue
 
   beat_t entry_beat_q [ARRAY];
   logic [1:0] entry_bound_q [ARRAY];
-  logic [2:0] read_q;
-  logic [2:0] write_q;
-  logic [2:0] stored_q;
+  logic [1:0] read_q;
+  logic [1:0] write_q;
+  logic [1:0] stored_q;
 
   logic pass_through;
   logic store;
@@ -50,27 +50,27 @@ module ref_queue
   assign pass_through = ~head_valid_q & out_ready;
   assign store = in_valid & ~pass_through;
   assign head_leaves = head_valid_q & out_ready;
-  assign head_from_array = head_leaves & (stored_q != 3'd0);
-  assign head_from_input = store & ((head_leaves & (stored_q == 3'd0)) | ~head_valid_q);
+  assign head_from_array = head_leaves & (stored_q != 2'd0);
+  assign head_from_input = store & ((head_leaves & (stored_q == 2'd0)) | ~head_valid_q);
   assign pop = head_from_array;
   assign push = store & ~head_from_input;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
-      read_q <= 3'd0;
-      write_q <= 3'd0;
-      stored_q <= 3'd0;
+      read_q <= 2'd0;
+      write_q <= 2'd0;
+      stored_q <= 2'd0;
     end else begin
       head_valid_q <= head_from_array | head_from_input | (head_valid_q & ~out_ready);
       if (pop)
-        read_q <= (read_q == 3'(ARRAY - 1)) ? 3'd0 : read_q + 3'd1;
+        read_q <= (read_q == 2'(ARRAY - 1)) ? 2'd0 : read_q + 2'd1;
       if (push)
-        write_q <= (write_q == 3'(ARRAY - 1)) ? 3'd0 : write_q + 3'd1;
+        write_q <= (write_q == 2'(ARRAY - 1)) ? 2'd0 : write_q + 2'd1;
       if (push & ~pop)
-        stored_q <= stored_q + 3'd1;
+        stored_q <= stored_q + 2'd1;
       else if (pop & ~push)
-        stored_q <= stored_q - 3'd1;
+        stored_q <= stored_q - 2'd1;
     end
   end
 
@@ -102,7 +102,7 @@ module ref_queue
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (in_valid && write_q == 3'(e)),
+      .enable      (in_valid && write_q == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -116,14 +116,14 @@ module ref_queue
     assign entry_bound_q[e] = bound_q;
   end
 
-  assign occupancy = {3'd0, head_valid_q} + {1'b0, stored_q};
+  assign occupancy = {3'd0, head_valid_q} + {2'b00, stored_q};
   assign empty = ~head_valid_q;
 
-  // rs_ready admits a beat only when the walker owes few cycles, so the
-  // queue never fills.
+  // rs_ready admits at most five beats ahead of the walker's output, one of
+  // them in the walk register, so the head and three entries never fill.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && !pop && stored_q == 3'(ARRAY)));
+      assert (!(push && !pop && stored_q == 2'(ARRAY)));
     end
   end
 
