@@ -91,6 +91,8 @@ the testbench runs (``+test=NAME``).
      - serious
      - No pipeline registers in the bank channels, a broadcast write bus, an
        eight-beat queue and the skid at the port registers, about 7,500 flops.
+       The RTL as built has 10,870 core flops with a four-beat queue (see
+       C5), 99% of what eleven chains hold.
      - flop counts in runs/, the chain check after scan insertion
    * - DR11
      - A command register beside a macro reached its pin at FF in about 64 ps,
@@ -107,7 +109,8 @@ the testbench runs (``+test=NAME``).
      - No capture at the banks. The read runs from the macro through the pair
        merge into the central port registers, about 750 ps estimated, with a
        capture stage at the central region's edges as the fallback.
-     - the placed worst SRAM-to-port-register path in runs/
+     - the placed worst SRAM-to-port-register path in runs/ (+89.6 ps in
+       place-03)
    * - R2-1
      - A pinned fan pivot's slot was released, reallocated and rewritten while
        the fan went on. Its tag still hit, so a later triangle naming the slot
@@ -159,3 +162,76 @@ the testbench runs (``+test=NAME``).
        analysis without the case setting.
      - the BIST guard assertion, the select multicycle in the constraints,
        ``test=bist``
+
+Changes after the review
+========================
+
+The changes below were made to the architecture after the review, because
+synthesis, placement or the scan check of a placed run showed the failing
+case. They are listed in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The count unit's buffer occupancy was a popcount of the next valid
+       vector in the merge cycle, and the eviction added its delta to the
+       macro read data in the cycle of the read. Synthesis missed the clock by
+       668 ps on a path into ``occupancy`` (place-01), and placement left
+       -325.8 ps there (place-02).
+     - serious
+     - Each record's entry is found one cycle ahead, the free entries keep an
+       order from which increment records take entries from the bottom and
+       decrement records from the top, the occupancy is 32 less a registered
+       free count, and the eviction and the prefetch register the read data
+       before the add. Release may wait about four cycles for the next copy.
+     - the count unit model, the RTL assertions of the count unit,
+       ``test=random``, place-03 (+27.5 ps after placement)
+   * - C2
+     - The TRIANGLES counter took the ``pp_ready`` input through its carry
+       chain, -272 ps after placement (place-01).
+     - serious
+     - The triangles of a transfer are registered in the output stage and
+       counted one cycle later. A register write at that edge wins.
+     - ``test=registers``
+   * - C3
+     - The wide datapath registers used load multiplexers, and ``pp_ready``
+       drove 1,536 multiplexer selects of the output register. The block had
+       no clock gate (92,234 cells in place-01).
+     - moderate
+     - Clock gates with their test enable on ``scan_en`` clock the port
+       registers, skid, output register, write buffer and reference queue
+       (85,313 cells in place-02, 15 gates and 4,973 flops in the RTL as
+       built).
+     - every testbench run, place-02
+   * - C4
+     - The hold was decoded from the reset, the table-ready flag and BIST's
+       ``running``, so ``sa_valid`` and ``vw_ready`` passed through that
+       decode and missed their 400 ps output budget by 42 ps in a synthesis
+       estimate.
+     - serious
+     - The hold is a register, so every held port is one AND gate from
+       registers. It is loaded from the reset stage one cycle ahead of the
+       internal reset, so the ports still close in the first cycle of
+       reset. The ports open one cycle after the table clear ends and close
+       one cycle after BIST's ``running`` rises, within its quiet cycles.
+     - ``test=resets``, ``test=bist``, place-03 (every path met after
+       placement)
+   * - C5
+     - After the count unit's change the block had 11,177 ``core_clk``
+       flops, more than eleven chains of 1,000 hold (place-03).
+     - serious
+     - ``rs_ready`` lets in at most five beats ahead of the walker's output,
+       one of them always in the walk register, so the reference queue never
+       held more than its head and three entries. The queue is cut to four
+       beats, 304 flops fewer.
+     - the queue's overflow assertion, every testbench run, the chain check
+       after scan insertion
+

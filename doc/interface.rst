@@ -28,7 +28,9 @@ Valid/ready ports
 
 A transfer takes place at a rising edge of ``core_clk`` at which valid and
 ready are both high. Every ready and valid driven by the block is decoded from
-registers only, with no path from an input.
+registers only, with no path from an input. ``pp_valid`` is a register, and
+``rs_ready``, ``vw_ready`` and ``sa_valid`` are each a register ANDed with the
+inverted hold register.
 
 The block holds an output valid high, and its data unchanged, until the
 transfer. The only exceptions are ``sa_valid``, which falls without a transfer
@@ -231,8 +233,8 @@ Primitive port (south)
    * - ``pp_ready``
      - in
      - 1
-     - setup takes the beat. Drives the load enable of the output register
-       and the skid flag
+     - setup takes the beat. Drives the clock gate enable of the output
+       register and the next state of the skid flag without a register
      - 320 ps
    * - ``pp_tri_valid``
      - out
@@ -412,12 +414,43 @@ The minimum reset lengths and their derivation are in the SPRAY-PA
 specification, section Resets.
 
 While the core is in reset, and until the slot table has been cleared after
-it, ``vw_ready``, ``rs_ready``, ``sa_valid`` and ``pp_valid`` are low, so no
-functional port accepts or offers a transfer. Everything held in the core is
-lost: allocated slots, written vertices, queued beats, pairs in flight,
-counts, conventions, errors and BIST results. The first slot offered
-afterwards is slot 0. A reset of the register side alone does not touch the
-functional ports.
+it, ``vw_ready``, ``rs_ready`` and ``sa_valid`` are low, so no functional port
+accepts a transfer, and ``pp_valid`` is low from the second cycle of reset.
+The table gives the edges from the internal reset, which rises and falls four
+or five ``core_clk`` edges after the pin. Everything held in the core is lost:
+allocated slots, written vertices, queued beats, pairs in flight, counts,
+conventions, errors and BIST results. The first slot offered afterwards is
+slot 0. A reset of the register side alone does not touch the functional
+ports.
+
+.. list-table:: Functional ports around a core reset (x is the edge at which
+   the internal reset rises, r the edge at which it falls)
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Port signal
+     - Low from
+     - High again from
+   * - ``rs_ready``
+     - x
+     - r + 66
+   * - ``vw_ready``
+     - x
+     - r + 65
+   * - ``sa_valid``
+     - x
+     - r + 65, offering slot 0
+   * - ``pp_valid``
+     - x + 1
+     - when the first pair after the reset reaches the output register
+
+A beat held in the output register at edge x can still transfer at edge
+x + 1. STATUS[0] rises at edge r + 64, when the slot table clear ends, so
+``sa_valid`` and ``vw_ready`` rise one cycle after it and ``rs_ready`` one
+cycle after them. A BIST run holds ``rs_ready``, ``vw_ready`` and ``sa_valid``
+low in the same way, from the edge after the one at which BIST starts running
+(STATUS[1]) until the table clear after the run ends, and they rise again with
+the same delays after STATUS[0].
 
 While the register side is in reset, ``rp_ack`` and ``rp_rdata`` are low.
 While the core is in reset, the register side holds a request without
@@ -501,7 +534,10 @@ two requests meet on one address or resource.
        ``vw unallocated`` error and the beat an ``rs range`` error. Both must
        transfer at a later edge than the allocation
    * - A register write against a counter update (TRIANGLES)
-     - The written value is kept and the update of that cycle is lost
+     - The triangles of a primitive transfer are added one edge after the
+       transfer. A write at that edge keeps the written value, and the
+       triangles of the transfer before it are lost. A transfer at the edge
+       of the write is added to the written value
    * - An ERROR write-1-to-clear against a new error on the same bit
      - The bit stays set
    * - A CONVENTION write during a draw
@@ -517,8 +553,8 @@ two requests meet on one address or resource.
    * - A BIST start while traffic runs, or while a stall holds pairs
      - Refused: ERROR[6] and BIST_STATUS[2] are set, nothing else changes and
        the traffic goes on
-   * - A transfer accepted in the cycles after a BIST start, before the ports
-       have closed
+   * - A transfer accepted at the first edge after a BIST start has been
+       taken, before the ports close
      - The run is abandoned in its quiet cycles before any macro is touched,
        and the start is flagged as refused in the same way. The transfer is
        kept

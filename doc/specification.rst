@@ -43,8 +43,12 @@ interface specification.
        without bank contention, eight for a beat of one pair
    * - Primitive port
      - 1,547 bits with its handshake
-   * - Size (estimate)
-     - about 50,000 cells, 7,500 flops and 20 macros in about 567 um by 126 um
+   * - Size (place-03)
+     - 93,068 cells after synthesis and 122,039 placed, 11,258 flops and 20
+       macros in a core of 612.3 um by 136.1 um, 49.5% utilized with the macros
+   * - Flops in the RTL
+     - 10,951 with the four-beat reference queue, counted after elaboration
+       (see Flop budget and scan chains)
 
 
 Slots
@@ -373,7 +377,7 @@ Units and pipeline
        and ``close_seq``
      - R0
    * - ``ref_queue``
-     - eight-beat FIFO, bypassed when empty
+     - four-beat FIFO, bypassed when empty
      - R1
    * - ``topo_walker``
      - the topologies, restart, provoking vertex, winding, up to two triangles
@@ -480,13 +484,13 @@ cycles it waits.
 Reference ready
 ---------------
 
-``rs_ready`` is registered. It is low while the block is held and while the
-count unit withholds ``count_ready`` (see Count unit), and otherwise follows
-the walker cycles that accepted beats still owe, not the free entries of the
-reference queue. The reference ingress keeps the owed count, the sum of the
-bounds B of the accepted beats that have not left the walk register, and the
-walker returns one credit for each cycle it works on a beat (the remainder of
-B on the beat's last cycle, none while it is stalled).
+``rs_ready`` is a register masked by the hold. It is low while the block is
+held and while the count unit withholds ``count_ready`` (see Count unit), and
+otherwise follows the walker cycles that accepted beats still owe, not the free
+entries of the reference queue. The reference ingress keeps the owed count, the
+sum of the bounds B of the accepted beats that have not left the walk register,
+and the walker returns one credit for each cycle it works on a beat (the
+remainder of B on the beat's last cycle, none while it is stalled).
 
 ``rs_ready`` for the next edge is high when max(1, A) + L <= 4. A is the owed
 count after this edge, less one when an older beat is still owed (the walker
@@ -524,8 +528,9 @@ by edge a + 4.
      - when at most one cycle is owed
 
 The queue therefore absorbs only stalls of the primitive port. While
-``pair_ready`` is low no credit returns, at most five beats are outstanding
-and the eight-entry queue cannot overflow.
+``pair_ready`` is low no credit returns and at most five beats are
+outstanding. One of them is always in the walk register, so the queue, a head
+register and three entries, cannot overflow.
 
 
 Bank map
@@ -720,9 +725,11 @@ that slot is granted in c + 2, so the macro always sees the write first.
 Freeze and skid
 ===============
 
-``pp_ready`` drives only the load enable of the output register and the next
-state of the skid flag. Everything behind the output register sees the
-freeze, which is the registered skid flag.
+``pp_ready`` is used unregistered in two places only, the enable of the
+output register (the clock gate of ``pp_vertex`` and the load enable of its
+control flops) and the next state of the skid flag. Everything behind the
+output register sees the freeze, which is the registered skid flag and stops
+stages A, M and X.
 
 The output register loads when ``pp_valid`` is low or ``pp_ready`` is high,
 from the skid entry when it is valid and otherwise from the pair at stage X.
@@ -816,26 +823,57 @@ Up to six increments and six decrements arrive a cycle, more than four
 read-modify-write ports can take one at a time. The count unit works in these
 steps:
 
-#. Merge. The twelve changes of a cycle are grouped by word into at most
-   twelve records, each with a signed change for each of its four fields, and
-   registered.
-#. Buffer. Each record adds its changes to the buffer entry of its word, or
-   takes a free entry (the n-th new record takes the n-th free entry). The
-   buffer has 32 entries, each a word and four 8-bit signed deltas. At most one
-   entry holds a word.
-#. Eviction. For each macro, an entry that no record has touched for three
-   cycles is picked, lowest index first, except on the macro that a read for
-   the release check uses in the same cycle. The macro's read port reads the
-   word in the next cycle, and in the cycle after that the write port writes
-   the word plus the entry's delta as it stands then. The entry is freed, or keeps only that
-   cycle's change when a record touched it in the same cycle. A word is never
-   in two evictions at once.
+#. Grouping. The twelve changes of a cycle are grouped by word into at most
+   twelve records, each with a signed change for each of its four fields. Each
+   lane's word is also compared with the buffer entries that are valid and not
+   written back in this cycle, and with the records in the merge stage. A
+   match means that the word will have an entry at the merge, and its index
+   (the entry, or the entry that the matching record takes in this cycle) is
+   registered with the record.
+#. Merge. The buffer has 32 entries, each a word and four 8-bit signed
+   deltas, and at most one entry holds a word. A record with a registered hit
+   adds its changes to the entry of the registered index. A record without
+   one takes a free entry, records of the increment lanes (0 to 5) from the
+   bottom of the free order and records of the decrement lanes (6 to 11) from
+   the top.
+#. Eviction. For each macro, the lowest-index entry that is valid, not being
+   evicted and untouched by any record for three cycles is picked, except on
+   the macro that a prefetch for the release check reads in the same cycle.
+   The macro's read port reads the word in the next cycle. In the cycle after
+   the read, the read data is registered, and so is the write delta, which is
+   the entry's delta plus the changes of the records that merge into it in
+   that cycle and equals the delta that the entry holds at the write. The
+   write port writes the word plus the write delta, field by field, in the
+   cycle after that, two cycles after the read. The entry is freed, or keeps
+   only the changes that merge into it in the write cycle. A word is never in
+   two evictions at once. The count of words with a nonzero count in the
+   macros is updated one cycle after each write.
 #. Release check. The count unit keeps the absolute counts of the word that
    holds the slot at ``release_seq`` and of the word after it. Each is loaded
-   by a read of the macro word plus the pending delta of that word, issued
-   only while that word's entry is not being evicted, and is then updated
-   each cycle with the records for that word. A copy is absolute, so an
-   eviction of the word after the load changes nothing in it.
+   by a prefetch, which passes the same stages as an eviction. It issues,
+   reads the macro word, registers the read data apart from the word's
+   pending delta and the changes of the records that merge in that cycle, and
+   loads the copy with the sum of the three. A prefetch issues only when no
+   other prefetch is in its read, data or write stage and the word's entry is
+   not being evicted. From then on the copy is updated each cycle with the
+   records for that word. A copy is absolute, so an eviction of the word after
+   the load changes nothing in it.
+
+Each entry keeps its position among the free entries counted from the bottom
+and from the top, and a register holds the number of free entries. After
+reset and at each table clear the positions are the entry index and 31 minus
+the index, and the count is 32. In a cycle in which U records take entries
+from the bottom, D from the top and F entries are freed by the writes, every
+entry that stays free keeps its order (bottom position less U, top position
+less D plus F), and a freed entry is placed above them, at bottom position
+(free count - U - D) plus the number of entries freed on lower macros and at
+top position the number freed on higher macros. The free count becomes free
+count - U - D + F. Each record therefore counts at most five other records of
+its own half to find its entry, and no count over the buffer is needed at the
+merge. Assertions in the RTL check that the free count equals the number of
+invalid entries, that every record without a hit receives an entry, that no
+entry is taken twice and that a registered hit names a valid entry of the
+record's word.
 
 The count unit decides each release against its own copy of the release
 pointer, one cycle ahead of ``release_seq``, and the release leaves it
@@ -845,9 +883,11 @@ the increments of all beats that passed the range check. A release writes
 nothing to the table and changes no delta. The count of a released slot, table
 entry plus pending delta, is zero by construction, and the deltas of its next
 owner add to it correctly, so no stale delta can remain. One slot a cycle is
-released while slots qualify, because the copy of the next word takes over
-when the release check moves past the last slot of a word. If that copy is
-not loaded yet, release waits for it, about three cycles at most.
+released while slots qualify. The prefetch of the next word issues in the
+cycle after the release check moves to a new word and loads its copy four
+cycles later, while the four slots of the current word take four cycles to
+release. If the copy is not loaded when the check moves past the last slot of
+a word, release waits for it, about four cycles at most.
 
 ``count_ready`` holds the reference stream back so that the buffer never
 overflows and no count outgrows its delta. It is decoded from the count
@@ -855,7 +895,8 @@ unit's registers and the increments at its input, and the reference ingress
 registers it into ``rs_ready``. It is high when the table is ready and both
 hold:
 
-* buffer entries in use, plus words in the macros with a nonzero count, plus
+* buffer entries in use (32 less the free count), plus words in the macros
+  with a nonzero count, plus
   the increment records and increments in flight, are at most 20 of the 32
   entries, and
 * references accepted and not yet retired, plus the increments in flight, are
@@ -904,23 +945,30 @@ below takes under five minutes on four threads.
      - ring of 4 slots in words of 2, 2 macros of one row, 2 buffer entries,
        2 references in flight, a reserve of 2
      - pass, a release reachable from every state
-     - 742,499
-     - 126 s
+     - 1,302,426
+     - 246 s
    * - the same, a zero written at release with the delta cleared
      - as above
-     - fails: an eviction in flight writes the old count back
-     - 46,382
-     - 2 s
+     - fails: the eviction delta registered at the data stage no longer
+       matches the entry at the write
+     - 46,330
+     - 1 s
+   * - the same, the records of the data cycle left out of the eviction and
+       prefetch deltas
+     - as above
+     - fails: the release copies do not match the counts
+     - 27,576
+     - under 1 s
    * - ``model/count_unit.m``, reservation form
      - 4 words of one slot, 3 entries, 16 cycles from reset, no liveness check
      - pass
-     - 3,236,315
-     - 149 s
-   * - the same, without the reserve in ``count_ready``
+     - 4,782,676
+     - 197 s
+   * - the same, without the reserve of buffer entries in ``count_ready``
      - as above
-     - fails: buffer overflow after 15 cycles
-     - 300,650
-     - 9 s
+     - fails: count buffer overflow
+     - 358,936
+     - 13 s
 
 The slot protocol model treats the vertex write and the reference beat as
 messages between the upstream and the block, and a message that the block's
@@ -935,24 +983,28 @@ restarts, changes of W between draws, protocol errors and their dropped
 beats, BIST and reset.
 
 The count unit model runs the RTL's stages cycle by cycle: merge, buffer,
-eviction read and write, the read of the release words, the release check with
-its close delay and the reservation. It checks that each slot's count equals
-the accepted minus the retired references, as the sum of the macro, the
-buffer, the merge stage and the increment register, that both release copies
-match the counts, that no slot is released while referenced, before it is
-written or before it is closed, that release is in ring order, that a word
-holds at most one entry and that the buffer never overflows. It leaves out the
-entry age (eviction is a free choice each cycle, which covers every age), more
-than one increment and two decrements a cycle, the reuse window other than as
-a choice of the close pointer, the table clear, BIST and reset. At the size
-that runs to completion two words and two entries cannot overflow the
-buffer, so the reservation is checked by the second form, four words of one
-slot and three entries, in which the reserve is needed. That form is bounded
-to 16 cycles after reset, has no liveness check, and leaves out later
-behaviour and the merging of several slots of one word. A ring of eight
-slots, or the second form without the bound, did not finish within ten
-minutes (over eleven million states), and the two forms above are the
-cut-down models.
+eviction read, data and write, the read, data and write stages of the prefetch
+of the release words, the release check with its close delay and the
+reservation. It asserts that the delta registered at the data stage equals the
+entry's delta at the write. It checks that each slot's count equals the
+accepted minus the retired references, as the sum of the macro, the buffer, the
+merge stage and the increment register, that both release copies match the
+counts, that no slot is released while referenced, before it is written or
+before it is closed, that release is in ring order, that a word holds at most
+one entry and that the buffer never overflows. It leaves out the entry age
+(eviction is a free choice each cycle, which covers every age), the registered
+hit of the grouping stage and the order of the free entries (entries are
+symmetric in the model and a record takes any free entry, and the RTL
+assertions check both in simulation), more than one increment and two
+decrements a cycle, the reuse window other than as a choice of the close
+pointer, the table clear, BIST and reset. At the size that runs to completion
+two words and two entries cannot overflow the buffer, so the reservation is
+checked by the second form, four words of one slot and three entries, in which
+the reserve is needed. That form is bounded to 16 cycles after reset, has no
+liveness check, and leaves out later behaviour and the merging of several slots
+of one word. A ring of eight slots, or the second form without the bound, did
+not finish within ten minutes (over eleven million states), and the two forms
+above are the cut-down models.
 
 Each counterexample is a bench case. The end-of-draw reading is covered by
 draws whose next slots are allocated and written before the end-of-draw beat
@@ -1011,8 +1063,8 @@ hand-off. Unmapped addresses read 0 and ignore writes, and unused bits read 0.
      - TRIANGLES
      - rw
      - 0
-     - [31:0] triangles sent on the primitive port, wrapping. A write sets the
-       value
+     - [31:0] triangles sent on the primitive port, wrapping, added one
+       cycle after the transfer. A write sets the value
    * - 0x08
      - BIST_CONTROL
      - rw
@@ -1030,16 +1082,19 @@ hand-off. Unmapped addresses read 0 and ignore writes, and unused bits read 0.
      - [15:0] vertex macro failed, bit 2 x bank + macro (4 x bank + macro
        at four banks). [19:16] slot-table macro failed
 
-W is judged on CONVENTION[9:0] alone. A CONVENTION write with W outside 16
-to 960 keeps the whole old value and sets ERROR[7]. A BIST_CONTROL write with
-bit 0 clear does nothing, and BIST_STATUS[2] stays set until the next start
-that is taken. The block is idle (STATUS[2]) when no slot is allocated, the
-reference queue and write buffer are empty, no pair is between the walker and
-the output register, ``pp_valid`` is low and the count unit has no change
-pending. A TRIANGLES write in the same
-cycle as a count update sets the written value, and the update of that cycle
-is lost. A write-1-to-clear of an ERROR bit in the same cycle as a new error on
-that bit leaves the bit set.
+W is judged on CONVENTION[9:0] alone. A CONVENTION write with W outside 16 to
+960 keeps the whole old value and sets ERROR[7]. A BIST_CONTROL write with bit
+0 clear does nothing, and BIST_STATUS[2] stays set until the next start that is
+taken. The block is idle (STATUS[2]) when no slot is allocated, the reference
+queue and write buffer are empty, no pair is between the walker and the output
+register, ``pp_valid`` is low and the count unit has no change pending.
+
+The triangles of a primitive transfer at edge t are added to TRIANGLES at
+edge t + 1. A TRIANGLES write that takes effect at edge t + 1 sets the
+written value, and the triangles of the transfer at edge t are lost. A
+transfer at the edge of the write is added to the written value. A
+write-1-to-clear of an ERROR bit in the same cycle as a new error on that bit
+leaves the bit set.
 
 
 Memory BIST
@@ -1062,13 +1117,12 @@ the block is idle, the slot table is clear and no run is in progress. A start
 at any other time is refused. It sets ERROR[6] and BIST_STATUS[2] and changes
 nothing else. A write of 0 does nothing.
 
-The ports close one or two cycles after a run starts, because ``running`` and
-the ready outputs are registered, so a transfer can still be accepted in that
-window. The run therefore begins with eight quiet cycles with the select low,
-in each of which the controller checks that the block is still idle. If it is
-not, the run is abandoned before any macro is touched. ``running`` falls, done
-and pass keep their values, and the start is flagged as refused in the same
-way.
+The ports close one cycle after ``running`` rises, because the hold is
+registered, so a transfer can still be accepted at the first edge of the run.
+The run therefore begins with eight quiet cycles with the select low, in each
+of which the controller checks that the block is still idle. If it is not, the
+run is abandoned before any macro is touched. ``running`` falls, done and pass
+keep their values, and the start is flagged as refused in the same way.
 
 .. list-table:: BIST sequence
    :header-rows: 1
@@ -1182,8 +1236,8 @@ the domains.
 
 Both bounds scale with the ``reg_clk`` period. After the core reset the count
 unit clears the slot table in 64 cycles, and the block stays held until the
-clear is done (see Hold), so the functional ports open about 70 cycles after
-the internal reset falls.
+clear is done (see Hold), so the functional ports open 65 cycles after the
+internal reset falls.
 
 A reset of the core alone clears all slots, vertices, beats, pairs, counts,
 convention, error and BIST result, and leaves the register side untouched. A
@@ -1199,6 +1253,46 @@ The core is held while its reset is active, while the slot table is being
 cleared and while BIST runs. While held, ``rs_ready``, ``vw_ready`` and
 ``sa_valid`` are low, so no port accepts a transfer while the logic behind it
 is in reset.
+
+The hold is a register. It is loaded from the first of the two pipeline flops
+of the core reset synchronizer (``reset_next``, one cycle ahead of the internal
+reset), from the inverted table-ready flag (STATUS[0]) and from the BIST
+controller's ``running``. Each of the three port signals is the AND of a
+register of its unit and the inverted hold, which keeps it one gate from
+registers within its output budget. The hold rises at the edge at which the
+internal reset rises, and it follows the table-ready flag and ``running`` one
+cycle later.
+
+.. list-table:: Hold at the ports (x is the edge at which the internal reset
+   rises, r the edge at which it falls, s the edge that takes a BIST start)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Ports
+   * - x
+     - hold rises, and ``rs_ready``, ``vw_ready`` and ``sa_valid`` are low
+       from the first cycle of reset
+   * - x + 1
+     - ``pp_valid`` is cleared. A beat offered before the reset can still
+       transfer at this edge
+   * - r to r + 63
+     - the slot table is cleared, one row a cycle
+   * - r + 64
+     - STATUS[0] rises
+   * - r + 65
+     - hold falls, ``sa_valid`` rises with slot 0 and ``vw_ready`` rises
+   * - r + 66
+     - ``rs_ready`` rises, because it is registered from the hold
+   * - s
+     - BIST's ``running`` (STATUS[1]) rises
+   * - s + 1
+     - hold rises and the ports close. A transfer at this edge is still
+       taken, and it abandons the run (see Memory BIST)
+
+After a BIST run the table clear keeps the hold high without a gap, and the
+ports open as after a reset, ``sa_valid`` and ``vw_ready`` one cycle after
+STATUS[0] rises and ``rs_ready`` one cycle later.
 
 Modes
 -----
@@ -1277,10 +1371,12 @@ again from its cell area before the outline is fixed at RTL freeze.
 
 The first synthesis of the RTL gave 38,325 um2 of cells, their scan twins and
 macros, so the flow's settings put the core at 612.3 um by 136.1 um (83,315
-um2). The figures below are derived at the estimated outline, and the
-measured one changes them as follows: the horizontal channel grows to 42.5 um,
-the central region to 237.5 um, the longest read wire to about 365 um and the
-read path estimate to about 785 ps (see Crossbar wires and the read path).
+um2), with a die of 614.4 um by 138.2 um. Placement reaches 49.5% utilization
+with the macros (place-03). The figures below are derived at the estimated
+outline, and the measured one changes them as follows: the horizontal channel
+grows to 42.5 um, the central region to 237.5 um, the longest read wire to
+about 365 um and the read path estimate to about 785 ps (see Crossbar wires and
+the read path).
 
 Macro placement and channels
 ----------------------------
@@ -1418,6 +1514,9 @@ the central region adds one cycle of latency (eight in all, still within ten)
 and 2,048 flops. The lane steering from the port registers to the output
 register is short.
 
+With ideal clocks the worst placed read path has +89.6 ps of slack
+(place-03).
+
 SRAM timing budget
 ------------------
 
@@ -1450,6 +1549,11 @@ paths cross up to 330 um.
 Short input paths that still miss hold get delay cells, and those are counted
 in the cell estimate.
 
+In place-03 every SRAM pin group but one meets the budget at SS with ideal
+clocks. The write data of slot-table macro 1 has +39.4 ps, because the
+eviction's sum starts from a register but still crosses the collar and the
+central region to the macro.
+
 Clock tree
 ----------
 
@@ -1457,10 +1561,59 @@ Clock tree
 registers in the central region and the bank channels. The 20 macro clock pins
 are the exception: they are placed 40 to 80 ps ahead, which gives the hold
 margin into the macros and setup margin out of them. ``reg_clk`` enters on the
-west edge and clocks only the register bridge in the west strip. Clock
-gating uses the kit's integrated clock gate behind the ``clock_gate`` wrapper,
-opened by ``scan_en`` in shift mode. The RTL as written instantiates no clock
-gate, and the wide registers use load enables.
+west edge and clocks only the register bridge in the west strip.
+
+Clock gating
+------------
+
+The wide datapath registers are clock gated by the kit's integrated clock
+gate behind the ``clock_gate`` wrapper. The gate's test enable is ``scan_en``
+in every instance, so every gate is open in shift mode. The 15 gates clock
+4,973 flops, which have no load multiplexer.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 14 30 36 20
+
+   * - Unit
+     - Gates
+     - Enable
+     - Flops behind the gates
+   * - ``read_xbar``
+     - ``g_port[0..3].u_port_gate`` (4)
+     - ``port_load[p]``
+     - four port registers of 256, 1,024
+   * - ``read_xbar``
+     - ``u_skid_gate``
+     - ``skid_load``
+     - skid copy of the port registers, 1,024
+   * - ``prim_out``
+     - ``u_vertex_gate``
+     - ``~pp_valid | pp_ready``
+     - ``pp_vertex``, 1,536
+   * - ``prim_out``
+     - ``u_skid_gate``
+     - ``skid_load``
+     - skid control, 21
+   * - ``vw_ingress``
+     - ``g_entry[0..3].u_entry_gate`` (4)
+     - acceptance into entry e
+     - 256 data and 10 slot bits an entry, 1,064
+   * - ``ref_queue``
+     - ``g_entry[0..2].u_entry_gate`` (3)
+     - a beat written into entry e
+     - 74-bit beat and 2-bit bound an entry, 228
+   * - ``ref_queue``
+     - ``u_head_gate``
+     - head loaded from the array or the input
+     - head beat and bound, 76
+
+The count unit's delta buffer, the control flops of the output register
+(``pp_valid``, ``pp_tri_valid``, ``pp_winding``, ``pp_provoking``,
+``pp_end_of_draw``, with reset) and the pipeline control stay on the free
+clock. ``pp_ready`` reaches the enable of ``u_vertex_gate`` without a register,
+so the 320 ps input budget of the primitive port and the gate's enable setup
+share the cycle.
 
 Power grid and IR drop
 ----------------------
@@ -1499,18 +1652,20 @@ Threshold voltages
 ------------------
 
 Synthesis may use LVT, RVT and SLVT cells. Flops and clock buffers are taken
-from one Vt. SLVT must stay at or below 35% of cells, that is about 17,500 of
-50,000, and is expected only on the read path and the grant. The measured
-share is recorded in runs/.
+from one Vt. SLVT must stay at or below 35% of cells, that is about 42,700 of
+the 122,039 placed cells of place-03, and is expected only on the read path
+and the grant. The measured share is 16.6% of cells (place-03).
 
 Flop budget and scan chains
 ---------------------------
 
-The first estimate was about 7,500 flops. The RTL as written holds about
-10,300, counted after elaboration and before synthesis, mainly because the
-delta buffer of the count unit has 32 entries.
+The first estimate was about 7,500 flops. The RTL holds 10,951, counted after
+elaboration and before synthesis, mainly because the count unit has a
+32-entry delta buffer with the order of its free entries and a data stage in
+its eviction and prefetch pipeline. Synthesis keeps every flop (11,258 in
+place-03, before the reference queue was cut to four beats).
 
-.. list-table:: Flops by unit (counted from the RTL)
+.. list-table:: Flops by unit
    :header-rows: 1
    :widths: 50 16 16
 
@@ -1519,13 +1674,13 @@ delta buffer of the count unit has 32 entries.
      - RTL
    * - Output register (``prim_out``)
      - 1,546
-     - 1,616
+     - 1,618
    * - Port registers and skid entry (``read_xbar``)
      - 2,048
      - 2,048
    * - Count unit
      -
-     - 2,088
+     - 3,049
    * - Write buffer (``vw_ingress``)
      - 1,064
      - 1,164
@@ -1534,24 +1689,103 @@ delta buffer of the count unit has 32 entries.
      - 1,024
    * - Reference queue
      - 584
-     - 624
+     - 311
    * - Walker, reference ingress, pair preparation, arbiter, banks, collars
      -
      - 1,504
-   * - Registers, BIST controller, allocator, synchronizers
+   * - Registers, BIST controller, allocator, synchronizers, hold
      -
-     - 248
+     - 233
    * - Control (the three rows above)
      - about 1,200
-     - 3,840
+     - 4,786
    * - Total
      - about 7,500
-     - about 10,300
+     - 10,951
 
 The ``reg_clk`` chain holds the register side of the bridge and its
-synchronizers, about 80 flops. The eleven ``core_clk`` chains of at most 1,000
-flops hold 11,000, so about 10,200 core flops give about 930 a chain and leave
-7% spare, against the third that the first estimate left. A growth of more than
-about 800 flops needs a change of the count unit's buffer or the chain count.
-The flop counts after synthesis and placement, and the chain lengths after
-scan insertion, are recorded in runs/.
+synchronizers, 81 flops. The eleven ``core_clk`` chains of at most 1,000 flops
+hold 11,000, and the RTL has 10,870 core flops, so the chains are 99% full
+and about 990 flops long. A growth of more than 130 core flops needs a cut
+elsewhere, because the chain count is fixed. The chain lengths after scan
+insertion are recorded in runs/.
+
+Results
+=======
+
+The testbench runs of the present RTL all pass at a clock of 0.8889 ns, with
+the RTL assertions active.
+
+.. list-table:: Testbench runs (``+test=NAME``)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Run
+     - Result
+     - Figure
+   * - ``workload``
+     - pass
+     - 1.672 triangles a cycle, lowest at a row length of 24
+   * - ``latency``
+     - pass
+     - 10 cycles at most from acceptance to transfer
+   * - ``bist``
+     - pass
+     - 1,344 cycles from the start request to the read that shows done
+   * - ``topologies``, ``stalls``, ``registers``, ``errors``,
+       ``bist_fault``, ``resets``, ``long_fan``, ``random``, ``conflicts``
+     - pass
+     -
+
+The ``bist`` figure includes the register port crossings and the polling of
+BIST_STATUS, and the run itself takes 1,304 cycles (see Memory BIST).
+
+.. list-table:: Implementation runs (SS, ``func``, ideal clocks, placement
+   parasitics)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - place-01
+     - place-02
+     - place-03
+   * - Cells after synthesis
+     - 92,234
+     - 85,313
+     - 93,068
+   * - Cells placed, taps aside
+     - 117,861
+     - 111,138
+     - 122,039
+   * - Flops
+     - 10,310
+     - 10,312
+     - 11,258
+   * - Utilization, macros included
+     - 48.7%
+     - 47.8%
+     - 49.5%
+   * - SLVT share
+     - 16.3%
+     - 16.5%
+     - 16.6%
+   * - WNS, TNS
+     - -298.8 ps, -196.4 ns
+     - -325.8 ps, -225.7 ns
+     - +27.5 ps, 0
+   * - Worst SRAM read to port register, slack
+     - +7.0 ps
+     - +5.4 ps
+     - +89.6 ps
+   * - SRAM pin groups under 45 ps of slack
+     - 26
+     - 22
+     - 1
+
+place-01 ran on the RTL before clock gating, place-02 on the RTL with it, and
+place-03 on the RTL with the count unit's present pipeline and the registered
+hold, before the reference queue was cut to four beats. In place-03 every
+path meets the clock at SS after placement, and the floorplan and scan check
+failed on its 11,177 ``core_clk`` flops, which the four-beat queue brings to
+10,870. No run has reached clock tree synthesis or routing, and hold has not
+been analysed.
