@@ -109,8 +109,8 @@ the testbench runs (``+test=NAME``).
      - No capture at the banks. The read runs from the macro through the pair
        merge into the central port registers, about 750 ps estimated, with a
        capture stage at the central region's edges as the fallback.
-     - the placed worst SRAM-to-port-register path in runs/ (+89.6 ps in
-       place-03)
+     - the placed worst SRAM-to-port-register path in runs/ (+72.5 ps in
+       place-04)
    * - R2-1
      - A pinned fan pivot's slot was released, reallocated and rewritten while
        the fan went on. Its tag still hit, so a later triangle naming the slot
@@ -193,7 +193,7 @@ form.
        free count, and the eviction and the prefetch register the read data
        before the add. Release may wait about four cycles for the next copy.
      - the count unit model, the RTL assertions of the count unit,
-       ``test=random``, place-03 (+27.5 ps after placement)
+       ``test=random``, place-04 (+28.4 ps after placement)
    * - C2
      - The TRIANGLES counter took the ``pp_ready`` input through its carry
        chain, -272 ps after placement (place-01).
@@ -222,7 +222,7 @@ form.
        internal reset, so the ports still close in the first cycle of
        reset. The ports open one cycle after the table clear ends and close
        one cycle after BIST's ``running`` rises, within its quiet cycles.
-     - ``test=resets``, ``test=bist``, place-03 (every path met after
+     - ``test=resets``, ``test=bist``, place-04 (every path met after
        placement)
    * - C5
      - After the count unit's change the block had 11,177 ``core_clk``

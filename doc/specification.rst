@@ -43,9 +43,11 @@ interface specification.
        without bank contention, eight for a beat of one pair
    * - Primitive port
      - 1,547 bits with its handshake
-   * - Size (place-03)
-     - 93,068 cells after synthesis and 122,039 placed, 11,258 flops and 20
-       macros in a core of 612.3 um by 136.1 um, 49.5% utilized with the macros
+   * - Size (place-04)
+     - 91,335 cells after synthesis and 125,386 placed, 10,951 flops (10,870
+       on ``core_clk`` and 81 on ``reg_clk``) and 20 macros in a core of
+       612.3 um by 136.1 um, 47.4% utilized with the macros at the floorplan
+       and 49.6% placed
    * - Flops in the RTL
      - 10,951 with the four-beat reference queue, counted after elaboration
        (see Flop budget and scan chains)
@@ -1371,12 +1373,12 @@ again from its cell area before the outline is fixed at RTL freeze.
 
 The first synthesis of the RTL gave 38,325 um2 of cells, their scan twins and
 macros, so the flow's settings put the core at 612.3 um by 136.1 um (83,315
-um2), with a die of 614.4 um by 138.2 um. Placement reaches 49.5% utilization
-with the macros (place-03). The figures below are derived at the estimated
-outline, and the measured one changes them as follows: the horizontal channel
-grows to 42.5 um, the central region to 237.5 um, the longest read wire to
-about 365 um and the read path estimate to about 785 ps (see Crossbar wires and
-the read path).
+um2), with a die of 614.4 um by 138.2 um. With the macros, the floorplan is
+47.4% utilized and placement reaches 49.6% (place-04). The figures below
+are derived at the estimated outline, and the measured one changes them as
+follows: the horizontal channel grows to 42.5 um, the central region to 237.5
+um, the longest read wire to about 365 um and the read path estimate to about
+785 ps (see Crossbar wires and the read path).
 
 Macro placement and channels
 ----------------------------
@@ -1514,8 +1516,8 @@ the central region adds one cycle of latency (eight in all, still within ten)
 and 2,048 flops. The lane steering from the port registers to the output
 register is short.
 
-With ideal clocks the worst placed read path has +89.6 ps of slack
-(place-03).
+With ideal clocks the worst placed read path has +72.5 ps of slack
+(place-04).
 
 SRAM timing budget
 ------------------
@@ -1549,10 +1551,10 @@ paths cross up to 330 um.
 Short input paths that still miss hold get delay cells, and those are counted
 in the cell estimate.
 
-In place-03 every SRAM pin group but one meets the budget at SS with ideal
-clocks. The write data of slot-table macro 1 has +39.4 ps, because the
-eviction's sum starts from a register but still crosses the collar and the
-central region to the macro.
+In place-04 every SRAM pin group but two meets the budget at SS with ideal
+clocks. The write data of slot-table macro 2 has +31.9 ps and that of
+slot-table macro 0 has +35.1 ps, because the eviction's sum starts from a
+register but still crosses the collar and the central region to the macro.
 
 Clock tree
 ----------
@@ -1652,9 +1654,9 @@ Threshold voltages
 ------------------
 
 Synthesis may use LVT, RVT and SLVT cells. Flops and clock buffers are taken
-from one Vt. SLVT must stay at or below 35% of cells, that is about 42,700 of
-the 122,039 placed cells of place-03, and is expected only on the read path
-and the grant. The measured share is 16.6% of cells (place-03).
+from one Vt. SLVT must stay at or below 35% of cells, that is about 43,900 of
+the 125,386 placed cells of place-04, and is expected only on the read path
+and the grant. The measured share is 21.1% of cells (place-04).
 
 Flop budget and scan chains
 ---------------------------
@@ -1662,8 +1664,8 @@ Flop budget and scan chains
 The first estimate was about 7,500 flops. The RTL holds 10,951, counted after
 elaboration and before synthesis, mainly because the count unit has a
 32-entry delta buffer with the order of its free entries and a data stage in
-its eviction and prefetch pipeline. Synthesis keeps every flop (11,258 in
-place-03, before the reference queue was cut to four beats).
+its eviction and prefetch pipeline. Synthesis keeps every flop (10,951 in
+place-04, 10,870 on ``core_clk`` and 81 on ``reg_clk``).
 
 .. list-table:: Flops by unit
    :header-rows: 1
@@ -1743,49 +1745,59 @@ BIST_STATUS, and the run itself takes 1,304 cycles (see Memory BIST).
 .. list-table:: Implementation runs (SS, ``func``, ideal clocks, placement
    parasitics)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Figure
      - place-01
      - place-02
      - place-03
+     - place-04
    * - Cells after synthesis
      - 92,234
      - 85,313
      - 93,068
+     - 91,335
    * - Cells placed, taps aside
      - 117,861
      - 111,138
      - 122,039
+     - 125,386
    * - Flops
      - 10,310
      - 10,312
      - 11,258
+     - 10,951
    * - Utilization, macros included
      - 48.7%
      - 47.8%
      - 49.5%
+     - 49.6%
    * - SLVT share
      - 16.3%
      - 16.5%
      - 16.6%
+     - 21.1%
    * - WNS, TNS
      - -298.8 ps, -196.4 ns
      - -325.8 ps, -225.7 ns
      - +27.5 ps, 0
+     - +28.4 ps, 0
    * - Worst SRAM read to port register, slack
      - +7.0 ps
      - +5.4 ps
      - +89.6 ps
+     - +72.5 ps
    * - SRAM pin groups under 45 ps of slack
      - 26
      - 22
      - 1
+     - 2
 
 place-01 ran on the RTL before clock gating, place-02 on the RTL with it, and
 place-03 on the RTL with the count unit's present pipeline and the registered
 hold, before the reference queue was cut to four beats. In place-03 every
 path meets the clock at SS after placement, and the floorplan and scan check
 failed on its 11,177 ``core_clk`` flops, which the four-beat queue brings to
-10,870. No run has reached clock tree synthesis or routing, and hold has not
-been analysed.
+10,870. place-04 ran on the present RTL with the four-beat queue, and its
+floorplan and scan check passes. No run has reached clock tree synthesis or
+routing, and hold has not been analysed.
