@@ -1,6 +1,7 @@
 module prim_out (
   input  logic clk,
   input  logic rst,
+  input  logic hold,
   input  logic scan_en,
 
   input  logic m1_valid,
@@ -48,6 +49,7 @@ module prim_out (
   logic x_valid;
   logic skid_valid;
   logic output_load;
+  logic output_valid;
   logic skid_clk;
   logic vertex_clk;
 
@@ -60,7 +62,7 @@ module prim_out (
   // the skid takes the pair that left X while the output register stalled, and its valid
   // flop is the registered stall that freezes A, M and X
   assign freeze = skid_valid;
-  assign output_load = ~pp_valid | pp_ready;
+  assign output_load = ~output_valid | (pp_ready & ~hold);
 
   // M2 and X control; a pair that only carries retires never reaches the port
   always_ff @(posedge clk) begin
@@ -85,7 +87,7 @@ module prim_out (
   assign port_load = m2_load & {4{~freeze}};
 
   // skid entry
-  assign skid_load = ~skid_valid & x_valid & pp_valid;
+  assign skid_load = ~skid_valid & x_valid & output_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,16 +114,19 @@ module prim_out (
   assign selected = skid_valid ? skid_control : x_control;
   assign lane_port = selected.lane_port;
 
-  // output register
+  // output register; hold closes the port from the first cycle of reset, and
+  // the register keeps its pair while the port is closed
+  assign pp_valid = output_valid & ~hold;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pp_valid <= 1'b0;
+      output_valid <= 1'b0;
       pp_tri_valid <= '0;
       pp_winding <= '0;
       pp_provoking <= '0;
       pp_end_of_draw <= 1'b0;
     end else if (output_load) begin
-      pp_valid <= skid_valid | x_valid;
+      output_valid <= skid_valid | x_valid;
       pp_tri_valid <= selected.tri_valid;
       pp_winding <= selected.winding;
       pp_provoking <= selected.provoking;
@@ -151,6 +156,6 @@ module prim_out (
     end
   end
 
-  assign idle = ~m2_valid & ~x_valid & ~skid_valid & ~pp_valid;
+  assign idle = ~m2_valid & ~x_valid & ~skid_valid & ~output_valid;
 
 endmodule

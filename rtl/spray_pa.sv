@@ -410,6 +410,7 @@ module spray_pa
   prim_out u_prim_out (
     .clk            (clk),
     .rst            (rst),
+    .hold           (hold),
     .scan_en        (scan_en),
     .m1_valid       (m1_valid),
     .m1_tri_valid   (m1_tri_valid),
