@@ -5,8 +5,8 @@ SPRAY-PA design review
 The architecture of SPRAY-PA was reviewed against the requirements before
 design work began. Each finding was shown with a concrete case, and the
 architecture was fixed before the specification was written. A second reading
-of the architecture found six more cases (R2-1 to R2-6), which the specification settles. The test names are
-the testbench runs (``+test=NAME``).
+of the architecture found six more cases (R2-1 to R2-6), which the
+specification settles. The test names are the testbench runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +107,8 @@ the testbench runs (``+test=NAME``).
        about 790 ps instead of the 450 ps planned.
      - moderate
      - No capture at the banks. The read runs from the macro through the pair
-       merge into the central port registers, about 750 ps estimated, with a
-       capture stage at the central region's edges as the fallback.
+       merge into the central port registers, about 750 ps estimated, and
+       placement must hold its margin (see V2).
      - the placed worst SRAM-to-port-register path in runs/ (+72.5 ps in
        place-04)
    * - R2-1
@@ -192,8 +192,9 @@ form.
        decrement records from the top, the occupancy is 32 less a registered
        free count, and the eviction and the prefetch register the read data
        before the add. Release may wait about four cycles for the next copy.
-     - the count unit model, the RTL assertions of the count unit,
-       ``test=random``, place-04 (+28.4 ps after placement)
+     - the RTL assertions of the count unit, ``test=random`` and
+       ``test=stalls`` for the registered hit and the free-entry order,
+       the count unit model for the rest, place-04 (+28.4 ps after placement)
    * - C2
      - The TRIANGLES counter took the ``pp_ready`` input through its carry
        chain, -272 ps after placement (place-01).
@@ -235,3 +236,64 @@ form.
      - the queue's overflow assertion, every testbench run, the chain check
        after scan insertion
 
+Review of the later changes
+===========================
+
+The changes C1 to C5 were reviewed against the requirements and the
+specification with concrete cases. C2, C3, C5 and the release rule held, and
+the four findings below were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The count unit's table write data (the read data plus the delta, added
+       in the write cycle) runs through the collar into the slot-table macro
+       with +31.9 ps (macro 2) and +35.1 ps (macro 0) in place-04 with ideal
+       clocks. Once the clock tree puts the macro clock 40 to 80 ps ahead of
+       the registers that drive it, as the specification requires, the path
+       is short of the 45 ps margin by about 53 to 93 ps. After reset, slots
+       8 to 10 are taken and written, and one list beat names 10, 9 and 8
+       with end of draw. About four cycles after the last decrement, word 2
+       is evicted through that path.
+     - serious
+     - Open. The sum is to be registered, so that the write lands three
+       cycles after the read, with the write cycle's merges kept in the entry
+       and the eviction and prefetch guards held one cycle longer. The other
+       way is to place the add and a write register beside the table macros.
+       The placement constraints must also give the macro clock its early
+       latency, so that the SRAM path check sees it.
+     - the SRAM path slack script after the clock tree (not run yet)
+   * - V2
+     - The read path's fallback, a capture stage of 2,048 flops, no longer
+       fits the scan chains, because the 10,870 ``core_clk`` flops leave room
+       for 130 in eleven chains of 1,000.
+     - moderate
+     - The specification no longer offers the fallback, and placement must
+       hold the read path's margin (+72.5 ps with ideal clocks in place-04).
+     - the placed worst SRAM-to-port-register path in runs/
+   * - V3
+     - Row C1 cited the count unit model, but the model leaves out the two new
+       mechanisms, the registered hit of the grouping stage and the order of
+       the free entries.
+     - minor
+     - C1 cites the RTL assertions and the testbench for those two, and the
+       model for the rest.
+     - the RTL assertions of the count unit, ``test=random``,
+       ``test=stalls``
+   * - V4
+     - With ``pp_valid`` and ``pp_ready`` high, a core reset raised the
+       internal reset at edge x but cleared ``pp_valid`` only at x + 1, so
+       setup took a primitive while the block was in reset.
+     - minor
+     - ``pp_valid`` is the output register's valid ANDed with the inverted
+       hold, which rises at edge x, and the output register keeps its pair
+       while the port is closed. ``pp_valid`` is low from edge x, as the other
+       ports are, and no primitive leaves during the hold.
+     - ``test=resets``

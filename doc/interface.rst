@@ -28,15 +28,17 @@ Valid/ready ports
 
 A transfer takes place at a rising edge of ``core_clk`` at which valid and
 ready are both high. Every ready and valid driven by the block is decoded from
-registers only, with no path from an input. ``pp_valid`` is a register, and
-``rs_ready``, ``vw_ready`` and ``sa_valid`` are each a register ANDed with the
-inverted hold register.
+registers only, with no path from an input. ``rs_ready``, ``vw_ready``,
+``sa_valid`` and ``pp_valid`` are each a register ANDed with the inverted hold
+register.
 
 The block holds an output valid high, and its data unchanged, until the
-transfer. The only exceptions are ``sa_valid``, which falls without a transfer
-when the block is held (core reset, slot table clear, BIST), and every output,
-which a core reset clears. An upstream valid may rise and fall freely, and a
-beat or write counts only when it transfers. An upstream valid must not wait
+transfer. The only exceptions are ``sa_valid`` and ``pp_valid``, which fall
+without a transfer when the block is held (core reset, slot table clear,
+BIST), and every output, which a core reset clears. A primitive beat kept back
+by the hold is offered again when the hold ends, unless a core reset clears
+it. An upstream valid may rise and fall freely, and a beat or write counts
+only when it transfers. An upstream valid must not wait
 for the matching ready, because ready may wait for valid.
 
 Register port
@@ -413,15 +415,14 @@ Reset behaviour
 The minimum reset lengths and their derivation are in the SPRAY-PA
 specification, section Resets.
 
-While the core is in reset, and until the slot table has been cleared after
-it, ``vw_ready``, ``rs_ready`` and ``sa_valid`` are low, so no functional port
-accepts a transfer, and ``pp_valid`` is low from the second cycle of reset.
-The table gives the edges from the internal reset, which rises and falls four
-or five ``core_clk`` edges after the pin. Everything held in the core is lost:
-allocated slots, written vertices, queued beats, pairs in flight, counts,
-conventions, errors and BIST results. The first slot offered afterwards is
-slot 0. A reset of the register side alone does not touch the functional
-ports.
+While the core is in reset, and until the slot table has been cleared after it,
+``vw_ready``, ``rs_ready``, ``sa_valid`` and ``pp_valid`` are low, so no
+functional port transfers. The table gives the edges from the internal reset,
+which rises and falls four or five ``core_clk`` edges after the pin. Everything
+held in the core is lost: allocated slots, written vertices, queued beats,
+pairs in flight, counts, conventions, errors and BIST results. The first slot
+offered afterwards is slot 0. A reset of the register side alone does not touch
+the functional ports.
 
 .. list-table:: Functional ports around a core reset (x is the edge at which
    the internal reset rises, r the edge at which it falls)
@@ -441,16 +442,17 @@ ports.
      - x
      - r + 65, offering slot 0
    * - ``pp_valid``
-     - x + 1
+     - x
      - when the first pair after the reset reaches the output register
 
-A beat held in the output register at edge x can still transfer at edge
-x + 1. STATUS[0] rises at edge r + 64, when the slot table clear ends, so
-``sa_valid`` and ``vw_ready`` rise one cycle after it and ``rs_ready`` one
-cycle after them. A BIST run holds ``rs_ready``, ``vw_ready`` and ``sa_valid``
-low in the same way, from the edge after the one at which BIST starts running
-(STATUS[1]) until the table clear after the run ends, and they rise again with
-the same delays after STATUS[0].
+A transfer at edge x is still taken on every port, and the beat in the output
+register is lost at edge x + 1 if it has not transferred. STATUS[0] rises at
+edge r + 64, when the slot table clear ends, so ``sa_valid`` and ``vw_ready``
+rise one cycle after it and ``rs_ready`` one cycle after them. A BIST run holds
+``rs_ready``, ``vw_ready``, ``sa_valid`` and ``pp_valid`` low in the same way,
+from the edge after the one at which BIST starts running (STATUS[1]) until the
+table clear after the run ends. ``sa_valid`` and ``vw_ready`` then rise one
+cycle after STATUS[0] and ``rs_ready`` one cycle later.
 
 While the register side is in reset, ``rp_ack`` and ``rp_rdata`` are low.
 While the core is in reset, the register side holds a request without

@@ -733,8 +733,9 @@ control flops) and the next state of the skid flag. Everything behind the
 output register sees the freeze, which is the registered skid flag and stops
 stages A, M and X.
 
-The output register loads when ``pp_valid`` is low or ``pp_ready`` is high,
-from the skid entry when it is valid and otherwise from the pair at stage X.
+The output register loads when its valid flop is low, or when ``pp_ready`` is
+high and the block is not held. It loads from the skid entry when that is
+valid and otherwise from the pair at stage X.
 When the output register holds a beat that is not taken and stage X holds a
 pair, that pair moves into the skid entry, which copies the four port
 registers (1,024 bits) and the pair's control, and the freeze starts in the
@@ -1089,7 +1090,8 @@ W is judged on CONVENTION[9:0] alone. A CONVENTION write with W outside 16 to
 0 clear does nothing, and BIST_STATUS[2] stays set until the next start that is
 taken. The block is idle (STATUS[2]) when no slot is allocated, the reference
 queue and write buffer are empty, no pair is between the walker and the output
-register, ``pp_valid`` is low and the count unit has no change pending.
+register, the output register is empty and the count unit has no change
+pending.
 
 The triangles of a primitive transfer at edge t are added to TRIANGLES at
 edge t + 1. A TRIANGLES write that takes effect at edge t + 1 sets the
@@ -1252,14 +1254,15 @@ Hold
 ----
 
 The core is held while its reset is active, while the slot table is being
-cleared and while BIST runs. While held, ``rs_ready``, ``vw_ready`` and
-``sa_valid`` are low, so no port accepts a transfer while the logic behind it
-is in reset.
+cleared and while BIST runs. While held, ``rs_ready``, ``vw_ready``,
+``sa_valid`` and ``pp_valid`` are low, so no port transfers while the logic
+behind it is in reset. The output register keeps its pair while the primitive
+port is closed, and no primitive leaves during the hold.
 
 The hold is a register. It is loaded from the first of the two pipeline flops
 of the core reset synchronizer (``reset_next``, one cycle ahead of the internal
 reset), from the inverted table-ready flag (STATUS[0]) and from the BIST
-controller's ``running``. Each of the three port signals is the AND of a
+controller's ``running``. Each of the four port signals is the AND of a
 register of its unit and the inverted hold, which keeps it one gate from
 registers within its output budget. The hold rises at the edge at which the
 internal reset rises, and it follows the table-ready flag and ``running`` one
@@ -1273,11 +1276,11 @@ cycle later.
    * - Edge
      - Ports
    * - x
-     - hold rises, and ``rs_ready``, ``vw_ready`` and ``sa_valid`` are low
-       from the first cycle of reset
+     - hold rises, and ``rs_ready``, ``vw_ready``, ``sa_valid`` and
+       ``pp_valid`` are low from the first cycle of reset. A transfer at this
+       edge is still taken
    * - x + 1
-     - ``pp_valid`` is cleared. A beat offered before the reset can still
-       transfer at this edge
+     - the output register is cleared
    * - r to r + 63
      - the slot table is cleared, one row a cycle
    * - r + 64
@@ -1510,11 +1513,11 @@ when placed timing misses, followed by the grant.
      - 752
 
 The macro clock arrives 40 to 80 ps ahead of the port registers, which adds
-that much to the slack of about 137 ps left by the estimate. If placed timing
-misses by more than the RTL can recover, a capture stage at the two edges of
-the central region adds one cycle of latency (eight in all, still within ten)
-and 2,048 flops. The lane steering from the port registers to the output
-register is short.
+that much to the slack of about 137 ps left by the estimate. No capture stage
+is kept in reserve. One at the two edges of the central region would need
+2,048 flops, and the scan chains have room for only 130 more (see Flop budget
+and scan chains), so the read path's margin must be held by placement. The
+lane steering from the port registers to the output register is short.
 
 With ideal clocks the worst placed read path has +72.5 ps of slack
 (place-04).
@@ -1555,6 +1558,9 @@ In place-04 every SRAM pin group but two meets the budget at SS with ideal
 clocks. The write data of slot-table macro 2 has +31.9 ps and that of
 slot-table macro 0 has +35.1 ps, because the eviction's sum starts from a
 register but still crosses the collar and the central region to the macro.
+Once the clock tree places the macro clock 40 to 80 ps early, these two paths
+fall short of the 45 ps margin, slot-table macro 2 by about 53 to 93 ps, so
+the table write must be retimed before the clock tree is accepted.
 
 Clock tree
 ----------
@@ -1591,7 +1597,7 @@ in every instance, so every gate is open in shift mode. The 15 gates clock
      - skid copy of the port registers, 1,024
    * - ``prim_out``
      - ``u_vertex_gate``
-     - ``~pp_valid | pp_ready``
+     - ``~output_valid | (pp_ready & ~hold)``
      - ``pp_vertex``, 1,536
    * - ``prim_out``
      - ``u_skid_gate``
@@ -1611,7 +1617,7 @@ in every instance, so every gate is open in shift mode. The 15 gates clock
      - head beat and bound, 76
 
 The count unit's delta buffer, the control flops of the output register
-(``pp_valid``, ``pp_tri_valid``, ``pp_winding``, ``pp_provoking``,
+(``output_valid``, ``pp_tri_valid``, ``pp_winding``, ``pp_provoking``,
 ``pp_end_of_draw``, with reset) and the pipeline control stay on the free
 clock. ``pp_ready`` reaches the enable of ``u_vertex_gate`` without a register,
 so the 320 ps input budget of the primitive port and the gate's enable setup
