@@ -12,6 +12,7 @@ TEST ?= workload
 SEED ?= 1
 
 include tools/flow.mk
+include tools/sim.mk
 
 .PHONY: help ci lint sim function early model
 
@@ -19,6 +20,7 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make lint        lint the RTL"
 	@echo "make sim TEST=x  one bench run (workload, topologies, latency, stalls, ...)"
+	@echo "make sim4 TEST=x the same run in four-state simulation"
 	@echo "make function    signoff's lock, design, bench and mutant checks"
 	@echo "make model       the Murphi models of the slot protocol and the count unit"
 	@echo "make synth | floorplan | place | flow-reports | flow-picture"
