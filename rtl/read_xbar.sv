@@ -1,10 +1,8 @@
-module read_xbar #(
-  parameter int NUM_BANKS = 8
-) (
+module read_xbar (
   input  logic clk,
   input  logic scan_en,
 
-  input  logic [NUM_BANKS-1:0][3:0][255:0] bank_port_data,
+  input  logic [1:0][3:0][255:0] half_data,
   input  logic [3:0] port_load,
   input  logic skid_load,
   input  logic use_skid,
@@ -12,30 +10,14 @@ module read_xbar #(
   output logic [5:0][255:0] lane_data
 );
 
-  localparam int BANK_PAIRS = NUM_BANKS / 2;
-
-  logic [BANK_PAIRS-1:0][3:0][255:0] pair_data;
   logic [3:0][255:0] port_in;
   logic [3:0][255:0] port_register;
   logic [3:0][255:0] skid_register;
   logic [3:0][255:0] source;
   logic skid_clk;
 
-  // bank pair merge, then the merge of the pairs
-  // only one bank drives a port in a cycle, so the merge is a plain AND-OR
-  always_comb begin
-    for (int k = 0; k < BANK_PAIRS; k++) begin
-      for (int p = 0; p < 4; p++) begin
-        pair_data[k][p] = bank_port_data[2*k][p] | bank_port_data[2*k+1][p];
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      port_in[p] = '0;
-      for (int k = 0; k < BANK_PAIRS; k++) begin
-        port_in[p] = port_in[p] | pair_data[k][p];
-      end
-    end
-  end
+  // only one bank drives a port in a cycle, so the halves merge by OR
+  assign port_in = half_data[0] | half_data[1];
 
   // port registers and skid entry
   for (genvar p = 0; p < 4; p++) begin : g_port

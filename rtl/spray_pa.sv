@@ -374,7 +374,19 @@ module spray_pa
     .idle              (arbiter_idle)
   );
 
+  // read data merges along each half's row of banks, outwards in, so that
+  // one bus from each half reaches the port registers in the centre
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic [3:0][255:0] chain_data;
+
+    if (b == 0 || b == NUM_BANKS - 1) begin : g_end
+      assign chain_data = '0;
+    end else if (b < NUM_BANKS / 2) begin : g_west
+      assign chain_data = bank_port_data[b-1];
+    end else begin : g_east
+      assign chain_data = bank_port_data[b+1];
+    end
+
     vertex_bank #(
       .NUM_BANKS (NUM_BANKS)
     ) u_bank (
@@ -389,17 +401,16 @@ module spray_pa
       .cmd_macro  (cmd_macro[b]),
       .cmd_port   (cmd_port[b]),
       .write_data (write_data),
+      .chain_data (chain_data),
       .port_data  (bank_port_data[b]),
       .bist_fail  (bist_fail_vertex[MACROS_PER_BANK*b +: MACROS_PER_BANK])
     );
   end
 
-  read_xbar #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_read_xbar (
+  read_xbar u_read_xbar (
     .clk            (clk),
     .scan_en        (scan_en),
-    .bank_port_data (bank_port_data),
+    .half_data      ({bank_port_data[NUM_BANKS/2], bank_port_data[NUM_BANKS/2-1]}),
     .port_load      (port_load),
     .skid_load      (skid_load),
     .use_skid       (use_skid),

@@ -16,6 +16,7 @@ module vertex_bank
   input  logic [1:0] cmd_port,
   input  logic [255:0] write_data,
 
+  input  logic [3:0][255:0] chain_data,
   output logic [3:0][255:0] port_data,
   output logic [VERTEX_MACROS/NUM_BANKS-1:0] bist_fail
 );
@@ -126,10 +127,10 @@ module vertex_bank
     );
   end
 
-  // read port gating, the first level of the merge
+  // read port gating, merged with the data of the banks further out
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      port_data[p] = '0;
+      port_data[p] = chain_data[p];
       for (int m = 0; m < MACROS; m++) begin
         port_data[p] = port_data[p] | (read_data[m] & {256{row_select[m][p]}});
       end
