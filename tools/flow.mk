@@ -13,7 +13,7 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/spray_pa/base
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SOURCES ?=
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SCRIPTS := $(addprefix flow/,config.mk geometry.tcl pins.tcl south_pins.txt macros.tcl tapcell.tcl pdn.tcl dont_use.tcl scan_swap.tcl layout_checks.tcl)
+LAYOUT_SCRIPTS := flow/config.mk flow/south_pins.txt $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
 
 # the platform's list, with flops that have no scan twin or another threshold
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_75t_R DFFHQN*_75t_SL
@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place flow-ci flow-check flow-reports flow-picture equivalence flow-clean
+.PHONY: synth floorplan place cts route finish layout flow-ci flow-check flow-reports flow-picture equivalence flow-clean
 
 # synthesis
 synth: $(NETLIST)
@@ -53,6 +53,24 @@ place: floorplan
 	$(call write_def,3_3_place_gp)
 	$(call write_def,3_place)
 	$(call write_def,3_6_place_repair_timing)
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+	$(call write_def,5_route)
+
+# the last stage writes the DEF, netlist and GDS that sign-off reads
+FINAL := $(FLOW_WORK)/final
+finish: route
+	$(ORFS) finish
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/spray_pa.def
+	cp $(RESULTS)/6_final.v $(FINAL)/spray_pa.v
+	cp $(RESULTS)/6_final.gds $(FINAL)/spray_pa.gds
+
+layout: finish
 
 # a DEF beside each saved stage, for the open tools
 define write_def

@@ -37,6 +37,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# each bank stays a module of its own, so that the layout can keep its logic
+# beside its macros
+set_keep_hierarchy vertex_bank
+
 read_rtl -top spray_pa {*}$sources
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
