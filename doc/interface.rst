@@ -574,8 +574,8 @@ two requests meet on one address or resource.
 South pin order
 ===============
 
-The 1,547 south pins are placed west to east over the middle 300 um of the
-south edge, one every 300 / 1,547 um (0.194 um), alternately on M5 and M7
+The 1,547 south pins are placed west to east over the middle 216 um of the
+south edge, one every 216 / 1,547 um (0.140 um), alternately on M5 and M7
 starting with M5, each on the nearest track of its layer. The order is the one
 handed to setup. It is generated, with the layer of each pin, by
 ``flow/south_pin_order.tcl`` into ``flow/south_pins.txt``, and the pin

@@ -393,10 +393,11 @@ Units and pipeline
        selects, decrements
      - A
    * - ``vertex_bank``
-     - two 64x256 macros with their BIST collars and comparators, row register
+     - two 64x256 macros with their BIST collars and comparators, row register,
+       read port gating merged with the read data of the banks further out
      - M
    * - ``read_xbar``
-     - merge of each bank pair onto four read ports, four port registers,
+     - merge of the two halves onto four read ports, four port registers,
        steering to six lanes
      - M, X
    * - ``prim_out``
@@ -465,7 +466,7 @@ contended and ``pp_ready`` is high:
    * - X
      - a + 6
      - port registers capture the read data after the 218 ps access, the
-       collar and the pair merge
+       collar and the bank merge
    * - O
      - a + 7
      - output register, lanes steered from the port registers or the skid
@@ -1392,8 +1393,8 @@ bank in a row flush with the north edge of the core and macro 1 in a row flush
 with the south edge, so the two macros of a bank form one column with the
 same orientation. Columns are mirrored in pairs (MY west of the channel, R0
 east of it), so two banks face one vertical channel of 18 um, which holds
-their collars, comparators, row registers and the pair merge, and no pipeline
-register. The two pairs of each side stand back to back, 3.24 um apart. A
+their collars, comparators, row registers and read port gating, and no
+pipeline register. The two pairs of each side stand back to back, 3.24 um apart. A
 hard keep-out of 1.5 um surrounds each macro.
 
 .. list-table:: Floorplan across the strip (x from the west core edge, at the
@@ -1455,7 +1456,7 @@ Pins
    * - South
      - ``pp_``
      - 1,547
-     - over the middle 300 um, on M5 and M7 alternately, 0.194 um apart, each
+     - over the middle 216 um, on M5 and M7 alternately, 0.140 um apart, each
        pin on the nearest track of its layer, in the order handed to setup
    * - West
      - ``rp_`` 75, ``reg_clk``, ``reg_rst_n``, ``scan_`` 24, ``scan_en``,
@@ -1463,11 +1464,12 @@ Pins
      - 103
      - on M4 at 0.96 um (20 tracks), centred on the edge
 
-On the south edge each layer carries one pin in 0.388 um, about every eighth
-M5 track (0.048 um) and every sixth M7 track (0.064 um). The middle 300 um of
-the south edge spans the central region and reaches about 54 um past each
-side of it, over the south macros of banks 3 and 4 and their channels. The
-macros block only M1 to M4. The order of the
+On the south edge each layer carries one pin in 0.279 um, about every sixth
+M5 track (0.048 um) and every fourth M7 track (0.064 um). The middle 216 um of
+the south edge lies inside the central region (237 um wide), about 11 um from
+each of its sides. Pins over the south macros of banks 3 and 4 would leave
+their wires only the strip below those macros, which overflowed in global
+routing. The order of the
 south pins is given in the SPRAY-PA interface specification, section South
 pin order.
 
@@ -1476,8 +1478,11 @@ Crossbar wires and the read path
 
 The write bus (256 bits) and the four read ports (1,024 bits) run east and
 west in the central channel, with repeaters there, and on M6 over the macros.
-Each bank pair merges its two banks onto the read ports before they leave its
-channel. At a cut through a bank column the horizontal tracks are 675 on M4
+Each bank ORs its gated read data onto the read ports that come from the
+banks further out (bank 0 to bank 3 in the west half, bank 7 to bank 4 in the
+east half), so one set of four read ports leaves each half for the centre.
+Each bank is kept as a module in synthesis, and its cells are placed inside a
+fence over its pair's columns during global placement. At a cut through a bank column the horizontal tracks are 675 on M4
 (in the channel only, because the macros block M4) and 1,968 on M6 over the
 full height, 2,643 in all, against 1,280 wires of the ports and the bus.
 
@@ -1487,7 +1492,7 @@ farthest pin is about 63 um above the middle of the horizontal channel, and a
 port register can sit up to about 50 um past the centre, so the longest read
 wire is about 330 um.
 
-The read path runs from the macro through the pair merge and the wire into a
+The read path runs from the macro through the bank merge and the wire into a
 port register. It is the tightest path of the block and the first to read
 when placed timing misses, followed by the grant.
 
@@ -1499,7 +1504,8 @@ when placed timing misses, followed by the grant.
      - ps
    * - Macro access, 218 ps plus 10% derate of the typical-only view
      - 240
-   * - Pair merge, three AND-OR levels
+   * - Bank merge, the gating AND-OR and up to three ORs of the banks
+       nearer the centre
      - 135
    * - 330 um of buffered wire at about 0.86 ps/um
      - 284

@@ -31,7 +31,7 @@ export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)layout_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -44,3 +44,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# the macros lead the registers on one tree, and
+# the constraints are read again once the tree is built
+export LAYOUT_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export CTS_ARGS = -max_skew 25 -apply_ndr half -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+
+# routing and finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report_pre.tcl
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl

@@ -41,7 +41,7 @@ while {[gets $file line] >= 0} {
   lappend order $line
 }
 close $file
-set span 300.0
+set span 216.0
 set step [expr {$span / [llength $order]}]
 set x [expr {$centre - $span / 2 + $step / 2}]
 foreach entry $order {

@@ -11,7 +11,7 @@ set west_strip_least 15.0
 set channel_low 16.0
 set channel_high 20.0
 set central_least 180.0
-set south_span 300.0
+set south_span 216.0
 set keep_out 1.0
 set chains 12
 set chain_limit 1000
