@@ -10,6 +10,12 @@ const
   WINDOW: 2;
   -- true writes a zero to the table at release, without masking evictions
   RELEASE_WRITES_ZERO: false;
+  -- false clears the evicting mark at the data stage instead of the sum
+  MARK_UNTIL_SUM: true;
+  -- false lets a read follow an eviction read on the same macro
+  SPACE_READS: true;
+  -- false lets a clash in the word register show as a wrong count
+  WORD_ASSERT: true;
 
 type
   seq_t: 0..(SEQS - 1);
@@ -70,7 +76,10 @@ var
   buffer: array [entry_t] of entry_rec_t;
   read_stage: array [macro_t] of stage_t;
   data_stage: array [macro_t] of stage_t;
+  sum_stage: array [macro_t] of stage_t;
   write_stage: array [macro_t] of stage_t;
+  -- the word register of each macro: read data, then the sum that is written
+  word_data: array [macro_t] of array [field_t] of count_t;
   table: array [word_t] of array [field_t] of count_t;
   nonzero_words: word_count_t;
   outstanding: count_t;
@@ -121,6 +130,15 @@ begin
     end;
   end;
   return 0;
+end;
+
+-- the table as read after the write in the write register lands
+function table_count(w: word_t; f: field_t): count_t;
+begin
+  if write_stage[w % 2].valid & write_stage[w % 2].word = w then
+    return word_data[w % 2][f];
+  end;
+  return table[w][f];
 end;
 
 function r0_on(s: slot_t): 0..1;
@@ -206,7 +224,11 @@ begin
   for m: macro_t do
     clear_stage(read_stage[m]);
     clear_stage(data_stage[m]);
+    clear_stage(sum_stage[m]);
     clear_stage(write_stage[m]);
+    for f: field_t do
+      word_data[m][f] := 0;
+    end;
   end;
   nonzero_words := 0;
   outstanding := 0;
@@ -251,6 +273,7 @@ var
   lanes: array [word_t] of record_t;
   next_buffer: array [entry_t] of entry_rec_t;
   next_read: array [macro_t] of stage_t;
+  next_word: array [macro_t] of array [field_t] of count_t;
   next_table: array [word_t] of array [field_t] of count_t;
   load_valid: boolean;
   load_word: word_t;
@@ -308,7 +331,7 @@ begin
     end;
   end;
 
-  -- write stage: eviction write or prefetch return
+  -- prefetch return or eviction sum, then the eviction write
   next_table := table;
   next_buffer := buffer;
   load_valid := false;
@@ -317,23 +340,22 @@ begin
     load[f] := 0;
   end;
   for m: macro_t do
-    if write_stage[m].valid then
-      if write_stage[m].prefetch then
+    if sum_stage[m].valid then
+      if sum_stage[m].prefetch then
         load_valid := true;
-        load_word := write_stage[m].word;
+        load_word := sum_stage[m].word;
         for f: field_t do
-          load[f] := write_stage[m].data[f] + write_stage[m].delta[f];
+          load[f] := word_data[m][f] + sum_stage[m].delta[f];
         end;
       else
         old_nonzero := false;
         new_nonzero := false;
         for f: field_t do
-          if write_stage[m].data[f] != 0 then
+          if word_data[m][f] != 0 then
             old_nonzero := true;
           end;
-          assert write_stage[m].delta[f] = buffer[write_stage[m].entry].delta[f] "eviction delta taken at the data stage";
-          next_table[write_stage[m].word][f] := write_stage[m].data[f] + write_stage[m].delta[f];
-          if next_table[write_stage[m].word][f] != 0 then
+          assert sum_stage[m].delta[f] = buffer[sum_stage[m].entry].delta[f] "eviction delta taken at the data stage";
+          if word_data[m][f] + sum_stage[m].delta[f] != 0 then
             new_nonzero := true;
           end;
         end;
@@ -342,12 +364,18 @@ begin
         elsif new_nonzero & !old_nonzero then
           nonzero_words := nonzero_words + 1;
         end;
-        next_buffer[write_stage[m].entry].valid := false;
-        next_buffer[write_stage[m].entry].evicting := false;
+        next_buffer[sum_stage[m].entry].valid := false;
+        next_buffer[sum_stage[m].entry].evicting := false;
         for f: field_t do
-          next_buffer[write_stage[m].entry].delta[f] := 0;
+          next_buffer[sum_stage[m].entry].delta[f] := 0;
         end;
       end;
+    end;
+    if data_stage[m].valid & !data_stage[m].prefetch & !MARK_UNTIL_SUM then
+      next_buffer[data_stage[m].entry].evicting := false;
+    end;
+    if write_stage[m].valid then
+      next_table[write_stage[m].word] := word_data[m];
     end;
   end;
   if RELEASE_WRITES_ZERO & release then
@@ -371,9 +399,12 @@ begin
   end;
   for m: macro_t do
     if (read_stage[m].valid & read_stage[m].prefetch) | (data_stage[m].valid & data_stage[m].prefetch) |
-       (write_stage[m].valid & write_stage[m].prefetch) then
+       (sum_stage[m].valid & sum_stage[m].prefetch) then
       prefetch := false;
     end;
+  end;
+  if SPACE_READS & read_stage[prefetch_word % 2].valid & !read_stage[prefetch_word % 2].prefetch then
+    prefetch := false;
   end;
   for e: entry_t do
     if buffer[e].valid & buffer[e].evicting & buffer[e].word = prefetch_word then
@@ -388,7 +419,7 @@ begin
       next_read[m].valid := true;
       next_read[m].prefetch := true;
       next_read[m].word := prefetch_word;
-    elsif evict then
+    elsif evict & !(SPACE_READS & read_stage[m].valid & !read_stage[m].prefetch) then
       found := false;
       for e: entry_t do
         candidate := buffer[e].valid & !buffer[e].evicting & buffer[e].word % 2 = m;
@@ -487,20 +518,44 @@ begin
   end;
 
   -- pipeline registers
-  -- the data stage registers the read word, and the pending delta of the word
-  -- with the records that merge in this cycle
+  -- the data stage registers the read word in the word register, and the
+  -- pending delta of the word with the records that merge in this cycle
   for m: macro_t do
-    write_stage[m] := data_stage[m];
+    next_word[m] := word_data[m];
+    if sum_stage[m].valid & !sum_stage[m].prefetch then
+      for f: field_t do
+        next_word[m][f] := word_data[m][f] + sum_stage[m].delta[f];
+      end;
+    elsif data_stage[m].valid then
+      next_word[m] := data_stage[m].data;
+    end;
+    if WORD_ASSERT then
+      assert !(sum_stage[m].valid & !sum_stage[m].prefetch & data_stage[m].valid) "word register taken twice";
+    end;
+    clear_stage(write_stage[m]);
+    if sum_stage[m].valid & !sum_stage[m].prefetch then
+      write_stage[m].valid := true;
+      write_stage[m].word := sum_stage[m].word;
+    end;
+    sum_stage[m] := data_stage[m];
     if data_stage[m].valid then
       for f: field_t do
-        write_stage[m].delta[f] := entry_delta(data_stage[m].word, f) + merge[data_stage[m].word].delta[f];
+        sum_stage[m].data[f] := 0;
+        sum_stage[m].delta[f] := entry_delta(data_stage[m].word, f) + merge[data_stage[m].word].delta[f];
       end;
     end;
     data_stage[m] := read_stage[m];
     if read_stage[m].valid then
       data_stage[m].data := table[read_stage[m].word];
     end;
+    -- an idle word register is cleared, to keep the state count down
+    if !sum_stage[m].valid & !write_stage[m].valid then
+      for f: field_t do
+        next_word[m][f] := 0;
+      end;
+    end;
   end;
+  word_data := next_word;
   read_stage := next_read;
   table := next_table;
   buffer := next_buffer;
@@ -578,7 +633,7 @@ end;
 
 invariant "counts match accepted minus retired"
   forall s: slot_t do
-    truth[s] = table[word_of(s)][s % SLOTS_PER_WORD] + entry_delta(word_of(s), s % SLOTS_PER_WORD) + merge[word_of(s)].delta[s % SLOTS_PER_WORD] + r0_on(s)
+    truth[s] = table_count(word_of(s), s % SLOTS_PER_WORD) + entry_delta(word_of(s), s % SLOTS_PER_WORD) + merge[word_of(s)].delta[s % SLOTS_PER_WORD] + r0_on(s)
   end;
 
 invariant "release copies match the counts"

@@ -102,10 +102,13 @@ module count_unit
   logic [TABLE_MACROS-1:0] data_valid;
   logic [TABLE_MACROS-1:0][4:0] data_entry;
   logic [TABLE_MACROS-1:0][5:0] data_row;
-  logic [TABLE_MACROS-1:0][63:0] read_data_q;
+  logic [TABLE_MACROS-1:0][63:0] word_data;
   logic [TABLE_MACROS-1:0][FIELDS-1:0][3:0] data_merge;
+  logic [TABLE_MACROS-1:0] sum_valid;
+  logic [TABLE_MACROS-1:0][4:0] sum_entry;
+  logic [TABLE_MACROS-1:0][5:0] sum_row;
+  logic [TABLE_MACROS-1:0][63:0] sum_data;
   logic [TABLE_MACROS-1:0] write_valid;
-  logic [TABLE_MACROS-1:0][4:0] write_entry;
   logic [TABLE_MACROS-1:0][5:0] write_row;
   logic [TABLE_MACROS-1:0] pick_valid;
   logic [TABLE_MACROS-1:0][4:0] pick_entry;
@@ -126,9 +129,6 @@ module count_unit
   logic [TABLE_MACROS-1:0] table_read_enable;
   logic [TABLE_MACROS-1:0][5:0] table_read_address;
   logic [TABLE_MACROS-1:0][63:0] table_read_data;
-  logic [TABLE_MACROS-1:0] table_write_enable;
-  logic [TABLE_MACROS-1:0][5:0] table_write_address;
-  logic [TABLE_MACROS-1:0][63:0] table_write_data;
 
   // words in the macros that hold a nonzero count
   logic [TABLE_MACROS-1:0] nonzero_update;
@@ -168,7 +168,6 @@ module count_unit
 
   // table clear and reservation
   logic clearing;
-  logic [5:0] clear_row;
   logic table_ready_q;
   logic [7:0] outstanding;
   logic [9:0] reserved;
@@ -323,9 +322,9 @@ module count_unit
       taken_down = taken_down + 6'(record_needs_entry[r + 6]);
     end
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      entry_freed[m] = write_valid[m];
+      entry_freed[m] = sum_valid[m];
       for (int r = 0; r < RECORDS; r++) begin
-        if (record_valid[r] && record_hit_ahead[r] && record_hit_entry[r] == write_entry[m])
+        if (record_valid[r] && record_hit_ahead[r] && record_hit_entry[r] == sum_entry[m])
           entry_freed[m] = 1'b0;
       end
     end
@@ -338,13 +337,13 @@ module count_unit
     end
     for (int m = 0; m < TABLE_MACROS; m++) begin
       if (entry_freed[m]) begin
-        free_up_next[write_entry[m]] = free_left;
-        free_down_next[write_entry[m]] = '0;
+        free_up_next[sum_entry[m]] = free_left;
+        free_down_next[sum_entry[m]] = '0;
         for (int j = 0; j < TABLE_MACROS; j++) begin
           if (j < m)
-            free_up_next[write_entry[m]] = free_up_next[write_entry[m]] + 6'(entry_freed[j]);
+            free_up_next[sum_entry[m]] = free_up_next[sum_entry[m]] + 6'(entry_freed[j]);
           if (j > m)
-            free_down_next[write_entry[m]] = free_down_next[write_entry[m]] + 6'(entry_freed[j]);
+            free_down_next[sum_entry[m]] = free_down_next[sum_entry[m]] + 6'(entry_freed[j]);
         end
       end
     end
@@ -380,19 +379,24 @@ module count_unit
           pick_row[m] = pick_row[m] | entry_word[e][7:2];
         end
       end
-      // the prefetch owns the read port of its macro in its issue cycle
-      if (!functional || (prefetch_issue && prefetch_target[1:0] == 2'(m)))
+      // the prefetch owns the read port of its macro in its issue cycle, and an
+      // eviction read keeps the next read off its macro, because the word
+      // register holds its sum in the cycle that would capture that read
+      if (!functional || read_valid[m] || (prefetch_issue && prefetch_target[1:0] == 2'(m)))
         pick_valid[m] = 1'b0;
       if (pick_valid[m])
         entry_picked[pick_entry[m]] = 1'b1;
     end
   end
 
+  // the entry is released in the sum cycle, a cycle before the macro write; no
+  // read of the word can reach the macro in the write cycle, because reads
+  // issue a cycle ahead and the entry stays marked as evicting until then
   always_comb begin
     entry_written_back = '0;
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      if (write_valid[m])
-        entry_written_back[write_entry[m]] = 1'b1;
+      if (sum_valid[m])
+        entry_written_back[sum_entry[m]] = 1'b1;
     end
   end
 
@@ -443,7 +447,8 @@ module count_unit
         prefetch_target_evicting = 1'b1;
     end
     prefetch_issue = functional & ~(current_valid & next_valid) & ~prefetch_read_valid &
-                     ~prefetch_data_valid & ~prefetch_write_valid & ~prefetch_target_evicting;
+                     ~prefetch_data_valid & ~prefetch_write_valid & ~prefetch_target_evicting &
+                     ~read_valid[prefetch_target[1:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -469,11 +474,11 @@ module count_unit
     if (rst || clearing) begin
       read_valid <= '0;
       data_valid <= '0;
-      write_valid <= '0;
+      sum_valid <= '0;
     end else begin
       read_valid <= pick_valid;
       data_valid <= read_valid;
-      write_valid <= data_valid;
+      sum_valid <= data_valid;
     end
   end
 
@@ -483,13 +488,29 @@ module count_unit
       read_row[m] <= pick_row[m];
       data_entry[m] <= read_entry[m];
       data_row[m] <= read_row[m];
-      write_entry[m] <= data_entry[m];
-      write_row[m] <= data_row[m];
+      sum_entry[m] <= data_entry[m];
+      sum_row[m] <= data_row[m];
+    end
+  end
+
+  // write register, also loaded by the table clear, which counts its rows
+  // in the write address
+  always_ff @(posedge clk) begin
+    if (rst || clear_start) begin
+      write_valid <= '1;
+      write_row <= '0;
+    end else if (clearing) begin
+      write_valid <= {TABLE_MACROS{write_row[0] != 6'd63}};
+      for (int m = 0; m < TABLE_MACROS; m++)
+        write_row[m] <= write_row[m] + 6'd1;
+    end else begin
+      write_valid <= sum_valid;
+      write_row <= sum_row;
     end
   end
 
   // the delta is taken at the data stage with the records that merge into the
-  // entry in that cycle, which is what the entry holds at the write
+  // entry in that cycle, which is what the entry holds at the sum
   always_comb begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
       data_merge[m] = '0;
@@ -507,24 +528,32 @@ module count_unit
     end
   end
 
-  // read data is registered before the add, for the macro output margin
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      if (data_valid[m] || (prefetch_data_valid && prefetch_data_word[1:0] == 2'(m)))
-        read_data_q[m] <= table_read_data[m];
+      for (int f = 0; f < FIELDS; f++)
+        sum_data[m][16*f +: 16] = word_data[m][16*f +: 16] + {{8{write_delta[m][f][7]}}, write_delta[m][f]};
     end
   end
 
-  // macro ports
+  // word register: the read data, registered before the add for the macro
+  // output margin, then the sum in place, which the write port takes
+  // straight from the register
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < TABLE_MACROS; m++) begin
+      if (rst || clear_start || clearing)
+        word_data[m] <= '0;
+      else if (sum_valid[m])
+        word_data[m] <= sum_data[m];
+      else if (data_valid[m] || (prefetch_data_valid && prefetch_data_word[1:0] == 2'(m)))
+        word_data[m] <= table_read_data[m];
+    end
+  end
+
+  // macro read ports
   always_comb begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
       table_read_enable[m] = read_valid[m] | (prefetch_read_valid & (prefetch_read_word[1:0] == 2'(m)));
       table_read_address[m] = read_valid[m] ? read_row[m] : prefetch_read_word[7:2];
-      table_write_enable[m] = write_valid[m] | clearing;
-      table_write_address[m] = clearing ? clear_row : write_row[m];
-      for (int f = 0; f < FIELDS; f++)
-        table_write_data[m][16*f +: 16] = clearing ? 16'd0 :
-          read_data_q[m][16*f +: 16] + {{8{write_delta[m][f][7]}}, write_delta[m][f]};
     end
   end
 
@@ -535,9 +564,9 @@ module count_unit
     .read_enable   (table_read_enable[0]),
     .read_address  (table_read_address[0]),
     .read_data     (table_read_data[0]),
-    .write_enable  (table_write_enable[0]),
-    .write_address (table_write_address[0]),
-    .write_data    (table_write_data[0]),
+    .write_enable  (write_valid[0]),
+    .write_address (write_row[0]),
+    .write_data    (word_data[0]),
     .write_mask    ('1),
     .bist          (bist),
     .bist_fail     (bist_fail[0])
@@ -550,9 +579,9 @@ module count_unit
     .read_enable   (table_read_enable[1]),
     .read_address  (table_read_address[1]),
     .read_data     (table_read_data[1]),
-    .write_enable  (table_write_enable[1]),
-    .write_address (table_write_address[1]),
-    .write_data    (table_write_data[1]),
+    .write_enable  (write_valid[1]),
+    .write_address (write_row[1]),
+    .write_data    (word_data[1]),
     .write_mask    ('1),
     .bist          (bist),
     .bist_fail     (bist_fail[1])
@@ -565,9 +594,9 @@ module count_unit
     .read_enable   (table_read_enable[2]),
     .read_address  (table_read_address[2]),
     .read_data     (table_read_data[2]),
-    .write_enable  (table_write_enable[2]),
-    .write_address (table_write_address[2]),
-    .write_data    (table_write_data[2]),
+    .write_enable  (write_valid[2]),
+    .write_address (write_row[2]),
+    .write_data    (word_data[2]),
     .write_mask    ('1),
     .bist          (bist),
     .bist_fail     (bist_fail[2])
@@ -580,19 +609,19 @@ module count_unit
     .read_enable   (table_read_enable[3]),
     .read_address  (table_read_address[3]),
     .read_data     (table_read_data[3]),
-    .write_enable  (table_write_enable[3]),
-    .write_address (table_write_address[3]),
-    .write_data    (table_write_data[3]),
+    .write_enable  (write_valid[3]),
+    .write_address (write_row[3]),
+    .write_data    (word_data[3]),
     .write_mask    ('1),
     .bist          (bist),
     .bist_fail     (bist_fail[3])
   );
 
-  // nonzero words, updated one cycle after each eviction write
+  // nonzero words, updated with each eviction write
   always_ff @(posedge clk) begin
     for (int m = 0; m < TABLE_MACROS; m++) begin
-      nonzero_old[m] <= |read_data_q[m];
-      nonzero_new[m] <= |table_write_data[m];
+      nonzero_old[m] <= |word_data[m];
+      nonzero_new[m] <= |sum_data[m];
     end
   end
 
@@ -601,7 +630,7 @@ module count_unit
       nonzero_update <= '0;
       nonzero_words <= '0;
     end else begin
-      nonzero_update <= write_valid;
+      nonzero_update <= sum_valid;
       nonzero_words <= nonzero_words
                        + 9'($countones(nonzero_update & nonzero_new & ~nonzero_old))
                        - 9'($countones(nonzero_update & nonzero_old & ~nonzero_new));
@@ -643,7 +672,7 @@ module count_unit
   end
 
   always_comb begin
-    load_data = read_data_q[prefetch_write_word[1:0]];
+    load_data = word_data[prefetch_write_word[1:0]];
     for (int f = 0; f < FIELDS; f++)
       load_count[f] = load_data[16*f +: 16] + {{8{load_delta[f][7]}}, load_delta[f]} +
                       {{12{load_record[f][3]}}, load_record[f]};
@@ -720,14 +749,10 @@ module count_unit
   always_ff @(posedge clk) begin
     if (rst || clear_start) begin
       clearing <= 1'b1;
-      clear_row <= '0;
       table_ready_q <= 1'b0;
-    end else if (clearing) begin
-      clear_row <= clear_row + 6'd1;
-      if (clear_row == 6'd63) begin
-        clearing <= 1'b0;
-        table_ready_q <= 1'b1;
-      end
+    end else if (clearing && write_row[0] == 6'd63) begin
+      clearing <= 1'b0;
+      table_ready_q <= 1'b1;
     end
   end
 
@@ -747,7 +772,7 @@ module count_unit
                        (outstanding + 8'(inc_lanes) <= 8'(REFERENCE_LIMIT - RESERVE));
 
   assign idle = table_ready_q & ~(|entry_valid) & ~(|record_valid) & ~(|read_valid) & ~(|data_valid) &
-                ~(|write_valid) & ~prefetch_read_valid & ~prefetch_data_valid & ~prefetch_write_valid &
+                ~(|sum_valid) & ~(|write_valid) & ~prefetch_read_valid & ~prefetch_data_valid & ~prefetch_write_valid &
                 current_valid & next_valid &
                 ~(|inc_valid) & ~(|dec_valid);
 
@@ -767,6 +792,20 @@ module count_unit
         end
       end
       assert (check_seq == release_seq + 11'(release_valid_q));
+    end
+    // one word in each word register, no read of a word in its write cycle,
+    // no entry in two evictions
+    if (!rst && table_ready_q) begin
+      for (int m = 0; m < TABLE_MACROS; m++) begin
+        assert (!(sum_valid[m] && (data_valid[m] || (prefetch_data_valid && prefetch_data_word[1:0] == 2'(m)))));
+        if (write_valid[m] && table_read_enable[m])
+          assert (table_read_address[m] != write_row[m]);
+        if (pick_valid[m]) begin
+          assert (!(read_valid[m] && read_entry[m] == pick_entry[m]));
+          assert (!(data_valid[m] && data_entry[m] == pick_entry[m]));
+          assert (!(sum_valid[m] && sum_entry[m] == pick_entry[m]));
+        end
+      end
     end
     if (!rst && !clearing && table_ready_q)
       assert (6'($countones(~entry_valid)) == free_total);
