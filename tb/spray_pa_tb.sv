@@ -163,6 +163,7 @@ module spray_pa_tb;
   int rs_percent;
   bit vw_reorder;
   int vw_delay_max;
+  bit vw_repeat;
   bit rs_pause;
   int pp_stall_percent;
   int pp_stall_max;
@@ -203,6 +204,7 @@ module spray_pa_tb;
     rs_percent = 100;
     vw_reorder = 0;
     vw_delay_max = 0;
+    vw_repeat = 0;
     rs_pause = 0;
     pp_stall_percent = 0;
     pp_stall_max = 20;
@@ -278,6 +280,12 @@ module spray_pa_tb;
         entry.data = model.bind_seq(model.bound, {random32(), random32(), random32(), random32(), random32(), random32()});
         entry.ready_cycle = cycle + random_below(vw_delay_max + 1);
         write_queue.push_back(entry);
+        // a second write of the slot right behind the first one, which it must not replace
+        if (vw_repeat) begin
+          entry.seq = -1;
+          entry.data = {8{32'hDEAD_0004}};
+          write_queue.push_back(entry);
+        end
         last_progress = cycle;
       end
 
@@ -1247,6 +1255,20 @@ module spray_pa_tb;
     expect_errors("second write to a slot");
     sequence_of(0, 12, vertices);
     send_draw(TOPO_LIST, vertices);
+    wait_quiet();
+
+    // second write in the cycle after the first, while the first waits in the write buffer
+    reg_write(REG_ERROR, 32'h1 << ERR_VW_REWRITE);
+    expect_errors("ERROR[1] cleared");
+    vw_repeat = 1;
+    sequence_of(0, 4, vertices);
+    prefetch(vertices);
+    wait_bound();
+    vw_repeat = 0;
+    wait_cycles(8);
+    model.errors_expected |= 1 << ERR_VW_REWRITE;
+    expect_errors("second write of a slot still in the write buffer");
+    send_draw(TOPO_STRIP, vertices);
     wait_quiet();
 
     // reference to a slot never allocated, inside a draw
