@@ -263,13 +263,12 @@ the four findings below were made.
        with end of draw. About four cycles after the last decrement, word 2
        is evicted through that path.
      - serious
-     - Open. The sum is to be registered, so that the write lands three
-       cycles after the read, with the write cycle's merges kept in the entry
-       and the eviction and prefetch guards held one cycle longer. The other
-       way is to place the add and a write register beside the table macros.
-       The placement constraints must also give the macro clock its early
-       latency, so that the SRAM path check sees it.
-     - the SRAM path slack script after the clock tree (not run yet)
+     - Fixed. The sum is registered in the word register and written from
+       registers three cycles after the read. The entry is released in the
+       sum cycle, and a macro takes no read in the cycle after an eviction
+       read. The macro clock now leads in the layout's timing too.
+     - the count unit's RTL assertions, ``test=random``, the count unit
+       model, and the SRAM path script on the routed layout (runs/)
    * - V2
      - The read path's fallback, a capture stage of 2,048 flops, no longer
        fits the scan chains, because the 10,870 ``core_clk`` flops leave room

@@ -843,14 +843,17 @@ steps:
 #. Eviction. For each macro, the lowest-index entry that is valid, not being
    evicted and untouched by any record for three cycles is picked, except on
    the macro that a prefetch for the release check reads in the same cycle.
-   The macro's read port reads the word in the next cycle. In the cycle after
-   the read, the read data is registered, and so is the write delta, which is
-   the entry's delta plus the changes of the records that merge into it in
-   that cycle and equals the delta that the entry holds at the write. The
-   write port writes the word plus the write delta, field by field, in the
-   cycle after that, two cycles after the read. The entry is freed, or keeps
-   only the changes that merge into it in the write cycle. A word is never in
-   two evictions at once. The count of words with a nonzero count in the
+   The macro's read port reads the word in the next cycle, and the macro takes
+   no other read in the cycle after it. In the cycle after the read (data),
+   the read data is loaded into the macro's word register, and the write
+   delta is registered, which is the entry's delta plus the changes of the
+   records that merge into it in that cycle. In the sum cycle the word
+   register takes the word plus the write delta, field by field, and the write
+   row and write valid registers are loaded. The entry is freed in the sum
+   cycle, or keeps only the changes that merge into it then. The write port
+   writes from these registers in the next cycle, three cycles after the
+   read, so no logic lies between a register and the collar. A word is never
+   in two evictions at once. The count of words with a nonzero count in the
    macros is updated one cycle after each write.
 #. Release check. The count unit keeps the absolute counts of the word that
    holds the slot at ``release_seq`` and of the word after it. Each is loaded
@@ -1560,13 +1563,10 @@ paths cross up to 330 um.
 Short input paths that still miss hold get delay cells, and those are counted
 in the cell estimate.
 
-In place-04 every SRAM pin group but two meets the budget at SS with ideal
-clocks. The write data of slot-table macro 2 has +31.9 ps and that of
-slot-table macro 0 has +35.1 ps, because the eviction's sum starts from a
-register but still crosses the collar and the central region to the macro.
-Once the clock tree places the macro clock 40 to 80 ps early, these two paths
-fall short of the 45 ps margin, slot-table macro 2 by about 53 to 93 ps, so
-the table write must be retimed before the clock tree is accepted.
+In place-04 the write data of slot-table macros 2 and 0 had +31.9 and +35.1
+ps at SS with ideal clocks, because the eviction's sum was added in the write
+cycle. The table is now written from registers (see Count unit), so these
+paths start at a flop.
 
 Clock tree
 ----------
@@ -1673,7 +1673,7 @@ and the grant. The measured share is 21.1% of cells (place-04).
 Flop budget and scan chains
 ---------------------------
 
-The first estimate was about 7,500 flops. The RTL holds 10,951, counted after
+The first estimate was about 7,500 flops. The RTL holds 10,973 (10,892 on ``core_clk``), counted after
 elaboration and before synthesis, mainly because the count unit has a
 32-entry delta buffer with the order of its free entries and a data stage in
 its eviction and prefetch pipeline. Synthesis keeps every flop (10,951 in
