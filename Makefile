@@ -13,8 +13,9 @@ SEED ?= 1
 
 include tools/flow.mk
 include tools/sim.mk
+include mk/checks.mk
 
-.PHONY: help ci lint sim function early model
+.PHONY: help ci lint sim function early model signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -23,7 +24,10 @@ help:
 	@echo "make sim4 TEST=x the same run in four-state simulation"
 	@echo "make function    signoff's lock, design, bench and mutant checks"
 	@echo "make model       the Murphi models of the slot protocol and the count unit"
-	@echo "make synth | floorplan | place | flow-reports | flow-picture"
+	@echo "make synth | floorplan | place | cts | route | layout | flow-reports | flow-picture"
+	@echo "make signoff     the layout from a clean build, the whole sign-off run and the own checks"
+	@echo "make own-checks  the project's own checks on the final layout"
+	@echo "make own-checks-selftest  the same checks on their bad inputs"
 
 # continuous integration
 ci: function flow-ci equivalence early
@@ -45,10 +49,18 @@ $(SIM_DIR)/spray_pa_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 
 # sign-off checks on the sources
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run $(CONFIG) -j $(JOBS) --early $(RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# the whole sign-off: layout from a clean build to GDS, every check of the
+# sign-off command in every mode and corner, then the project's own checks
+signoff:
+	rm -rf $(FLOW_WORK)
+	$(MAKE) layout
+	signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # protocol models, outside continuous integration; the reserve run checks the
 # count buffer's reservation on a bounded depth

@@ -19,6 +19,27 @@ sdc = ["constraints/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_q", "u_reg_bridge.core_ack_q"]
+reason = "the register port's four-phase request and acknowledge, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.write_q", "u_reg_bridge.addr_q", "u_reg_bridge.wdata_q", "u_reg_bridge.core_rdata_q"]
+reason = "request fields and read data are loaded before their handshake edge and held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously at its pin and released through a two-flop synchronizer in its own domain"
+
+[[coverage.exclude]]
+module = "topo_walker"
+text = ["default: found = 1'b0;"]
+reason = "the reference ingress hands the walker only topology codes 0 to 4: a beat with a code above 4 takes the open draw's topology, or list when no draw is open, and never opens a draw"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
