@@ -208,6 +208,8 @@ if {[dict size $columns] != 8} {
   fail "[dict size $columns] banks found, not 8"
 }
 set tolerance 0.01
+# a macro sits up to one M4 track pitch off the core edge, so that its pins lie on tracks
+set flush_tolerance 0.048
 foreach bank [lsort -integer [dict keys $columns]] {
   set names [dict get $columns $bank]
   if {[dict size $names] != 2} {
@@ -228,10 +230,10 @@ foreach bank [lsort -integer [dict keys $columns]] {
   if {abs([lindex $north 0] - [lindex $south 0]) > $tolerance} {
     fail "bank $bank macros are not in one column"
   }
-  if {abs([lindex $north 3] - $core_top) > $tolerance} {
+  if {abs([lindex $north 3] - $core_top) > $flush_tolerance} {
     fail "bank $bank north macro is not flush with the core's north edge"
   }
-  if {abs([lindex $south 1] - $core_bottom) > $tolerance} {
+  if {abs([lindex $south 1] - $core_bottom) > $flush_tolerance} {
     fail "bank $bank south macro is not flush with the core's south edge"
   }
   set expected [expr {$bank % 2 ? "N" : "FN"}]
