@@ -1379,13 +1379,15 @@ again from its cell area before the outline is fixed at RTL freeze.
      - about 567 um
 
 The first synthesis of the RTL gave 38,325 um2 of cells, their scan twins and
-macros, so the flow's settings put the core at 612.3 um by 136.1 um (83,315
-um2), with a die of 614.4 um by 138.2 um. With the macros, the floorplan is
-47.4% utilized and placement reaches 49.6% (place-04). The figures below
+macros, which put the core at 612.3 um by 136.1 um. At RTL freeze the cells,
+their scan twins, the taps and the macros take 40,023 um2 at the floorplan,
+so the outline is fixed at a core of 639.576 um by 136.080 um (87,034 um2,
+46.0% utilized at the floorplan) and a die of 641.736 um by 138.240 um
+(88,714 um2). The figures below
 are derived at the estimated outline, and the measured one changes them as
-follows: the horizontal channel grows to 42.5 um, the central region to 237.5
-um, the longest read wire to about 365 um and the read path estimate to about
-785 ps (see Crossbar wires and the read path).
+follows: the horizontal channel grows to 42.5 um, the central region to 264.9
+um, the longest read wire to about 380 um and the read path estimate to about
+800 ps (see Crossbar wires and the read path).
 
 Macro placement and channels
 ----------------------------
@@ -1469,7 +1471,7 @@ Pins
 
 On the south edge each layer carries one pin in 0.279 um, about every sixth
 M5 track (0.048 um) and every fourth M7 track (0.064 um). The middle 216 um of
-the south edge lies inside the central region (237 um wide), about 11 um from
+the south edge lies inside the central region (265 um wide), about 24 um from
 each of its sides. Pins over the south macros of banks 3 and 4 would leave
 their wires only the strip below those macros, which overflowed in global
 routing. The order of the

@@ -16,10 +16,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # outline
-# core 612.252 x 136.080 um: 38,325 um2 of cells, scan twins and macros at 46%
-# utilization, 4.5:1
-export DIE_AREA = 0 0 614.412 138.240
-export CORE_AREA = 1.080 1.080 613.332 137.160
+# core 639.576 x 136.080 um: 40,023 um2 of cells with their scan twins, taps
+# and macros at 46% utilization, 4.7:1; fixed at RTL freeze
+export DIE_AREA = 0 0 641.736 138.240
+export CORE_AREA = 1.080 1.080 640.656 137.160
 
 # floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
@@ -38,7 +38,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
