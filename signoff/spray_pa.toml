@@ -53,3 +53,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# the scan ports carry nothing outside shift, and the SDC gives them 100 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
