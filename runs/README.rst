@@ -6,7 +6,8 @@ Each row is one run of the flow that decided something, with a record beside
 this file. Timing is at SS in ``func`` with 25 ps setup uncertainty and 5%
 derates, ideal clocks (no tree yet) and placement parasitics. Overflow is the
 share of global-route tiles over capacity, where a congestion map was made.
-No run has reached a clock tree or routing, so hold and DRC are not measured.
+From route-02 on, runs have a clock tree and routing; layout-01 also has a
+whole sign-off run, whose timing is by extracted parasitics in every mode.
 ``synth-banks`` compares the two bank counts, and ``checks`` lists the
 project's own checks seen to fail on bad inputs.
 
@@ -68,3 +69,69 @@ project's own checks seen to fail on bad inputs.
      - not run
      - not run
      - 15,505
+   * - `route-01 <route-01.rst>`_
+     - 3a1a2f6
+     - global route
+     - not reached
+     - 10,951
+     - +17.2 (placed)
+     - 0
+     - not run
+     - 33% of die over capacity, 216,830 edges
+     - not run
+     - not reached
+   * - `place-05 <place-05.rst>`_
+     - fa44813
+     - global route
+     - not recorded
+     - 10,951
+     - +22.2 (placed)
+     - 0
+     - not run
+     - 29% of die, 181,088 edges
+     - not run
+     - not recorded
+   * - `place-06 <place-06.rst>`_
+     - 605506b
+     - global route
+     - not recorded
+     - 10,951
+     - +18.1 (placed)
+     - 0
+     - not run
+     - 4.6% of die, 3,189 edges
+     - not run
+     - not recorded
+   * - `route-02 <route-02.rst>`_
+     - cb78c92
+     - GDS
+     - not recorded
+     - 10,951
+     - -66.3 (global route)
+     - -39.8
+     - +10.0 (flow, FF)
+     - 4.5% of die
+     - 0
+     - 42,521 (macros included)
+   * - `route-03 <route-03.rst>`_
+     - 82e6110
+     - GDS
+     - not recorded
+     - 10,973
+     - -121.6 (global route)
+     - -126.7
+     - +10.0 (flow, FF)
+     - 4.0% of die, 376 edges
+     - 0
+     - 42,818 (macros included)
+   * - `layout-01 <layout-01.rst>`_
+     - cc694d9
+     - GDS, sign-off
+     - 128,058 logic cells
+     - 10,973
+     - +25.5 (sign-off, SS func)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 2.8% of die
+     - 0 (router)
+     - 48.9% utilized
