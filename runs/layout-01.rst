@@ -56,9 +56,23 @@ netlist among them). It failed:
    FAIL  ir           1 of 2 items passed, 3871 s
            fail drop/VSS: 3.1811 % (at most 3), 22.3 mV at u_count_unit.u_table3.u_macro (351.4, 111.072)
 
-The run's last groups (drc, mutants, clocks and the rest) had not reported
-when this record was written; their verdicts are in runs/signoff.csv once the
-run ends, and the README says which were seen.
+The run ended with ``SIGNOFF FAIL spray_pa (not signed off): 25 passed;
+failed: ir, drc, sdc``. Clocks (24 items) and mutants passed as well. The
+other two failures:
+
+.. code-block:: text
+
+   FAIL  drc   3 of 5 items passed
+     fail rule/M6.W.2: 211 of 'Max. vertical width of M6 : 640nm' at (403.57, 108.68) ...
+     fail rule/V7.M7.EN.1: 71 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   FAIL  sdc   29 of 33 items passed
+     fail input_delay/func: scan_in[0] ... no [[timing.port]] gives input_ns
+
+The DRC markers stand 10.8 um apart in x, the pitch of the M5 straps, which
+points at the power grid's M5 to M8 via stacks; they stay open. The sdc miss
+(scan ports without a budget in func and mbist once the chains are stitched)
+was fixed after this run began (commit e1dc310), and the early run in CI
+passes the sdc check on it. The figures are in runs/signoff.csv.
 
 Own checks on the final DEF and netlist:
 
