@@ -86,3 +86,14 @@ max = 19999
 [[goal]]
 figure = "bench_ref_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 88714
+
+# the strip's height is fixed by the geometry engine
+[[goal]]
+figure = "die_height_um"
+min = 138.23
+max = 138.25
