@@ -15,13 +15,12 @@ include tools/flow.mk
 include tools/sim.mk
 include mk/checks.mk
 
-.PHONY: help ci lint sim function early model signoff
+.PHONY: help ci lint function early model signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make lint        lint the RTL"
-	@echo "make sim TEST=x  one bench run (workload, topologies, latency, stalls, ...)"
-	@echo "make sim4 TEST=x the same run in four-state simulation"
+	@echo "make sim TEST=x  one bench run in four-state simulation (workload, topologies, latency, stalls, ...)"
 	@echo "make function    signoff's lock, design, bench and mutant checks"
 	@echo "make model       the Murphi models of the slot protocol and the count unit"
 	@echo "make synth | floorplan | place | cts | route | layout | flow-reports | flow-picture"
@@ -35,17 +34,6 @@ ci: function flow-ci equivalence early
 # rtl and bench
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --top-module spray_pa $(RTL_FILES) tb/models/macro_fault_pkg.sv $(MODEL_FILES) $(CELL_MODELS) 2>&1 | grep -E "^%(Error|Warning)" | grep -v "asap7sc7p5t" || true
-
-SIM_DIR := build/sim
-sim: $(SIM_DIR)/spray_pa_tb
-	$(SIM_DIR)/spray_pa_tb +test=$(TEST) +seed=$(SEED) +period_ns=0.8889
-
-$(SIM_DIR)/spray_pa_tb: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
-	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 8 \
-	  --Mdir $(SIM_DIR)/obj --top-module spray_pa_tb -o ../spray_pa_tb \
-	  $(RTL_FILES) $(CELL_MODELS) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
-	  || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 
 # sign-off checks on the sources
 function:

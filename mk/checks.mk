@@ -4,12 +4,11 @@ CHECKS_DEF ?= build/flow/final/spray_pa.def
 CHECKS_NETLIST ?= build/flow/final/spray_pa.v
 CHECKS_CHAIN_ORDER ?= $(FLOW_REPORTS)/scan_chains.txt
 CHECKS_WORK ?= build/checks
-CHECKS_SIMULATOR ?= verilator
 CHECKS_THREADS ?= 4
 CHECKS_ONLY ?=
 CHECKS_SET ?=
-CHECKS_RUN = FLOW_HOME=$(FLOW_HOME) python3 scripts/checks/run.py --work $(1) --simulator '$(CHECKS_SIMULATOR)' \
-  --threads $(CHECKS_THREADS) $(if $(CHECKS_ONLY),--only $(CHECKS_ONLY)) $(addprefix --set ,$(CHECKS_SET))
+CHECKS_RUN = FLOW_HOME=$(FLOW_HOME) python3 scripts/checks/run.py --work $(1) --threads $(CHECKS_THREADS) \
+  $(if $(CHECKS_ONLY),--only $(CHECKS_ONLY)) $(addprefix --set ,$(CHECKS_SET))
 
 .PHONY: own-checks own-checks-selftest
 

@@ -27,6 +27,13 @@ not kept.
    * - ``flow/sram_paths.tcl`` (SRAM paths against 45 ps)
      - the macros' clock arcs disabled, so their paths go untimed
      - 108 pin groups reported as untimed (``none``) and counted as failures
+   * - ``scripts/checks/scan_shift.py`` (shift simulation of the final
+       netlist with the kit's cell models)
+     - a copy of the final netlist of layout-01 with the scan enable of one
+       flop of chain 7 moved to a tie-low net
+     - ``FAIL scan_shift 12 chains, 2014 cycles, 13195 bits compared, 532
+       mismatches; chains 7 give back a different pattern``, with unknown
+       data (``got x``) from cycle 991 on
    * - equivalence job (``make equivalence``)
      - the layout netlist with one gate changed
      - ``Verdict: INCONCLUSIVE (exit 2)``, which the make target treats as a

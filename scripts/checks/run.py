@@ -9,10 +9,10 @@ import time
 FOLDER = os.path.dirname(os.path.abspath(__file__))
 CASES = "tests/cases/checks"
 
-# key and command, with {def}, {netlist}, {order}, {work}, {simulator}, {threads} and any --set NAME=VALUE from the command line
+# key and command, with {def}, {netlist}, {order}, {work}, {threads} and any --set NAME=VALUE from the command line
 CHECKS = [
     ("scan_chains", "{python} {folder}/scan_chains.py {netlist} {order}"),
-    ("scan_shift", "{python} {folder}/scan_shift.py {netlist} --work {work}/scan_shift --simulator {simulator} --threads {threads}"),
+    ("scan_shift", "{python} {folder}/scan_shift.py {netlist} --work {work}/scan_shift --threads {threads}"),
     ("slvt_share", "{python} {folder}/slvt_share.py {def}"),
     ("utilization", "{python} {folder}/utilization.py {def} --config flow/config.mk"),
     ("sram_paths", "tclsh {folder}/sram_paths.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/sram_paths -jobs {threads}"),
@@ -33,6 +33,7 @@ SELFTEST = [
     ("scan_shift", {"netlist": CASES + "/good.v"}, None),
     ("scan_shift", {"netlist": CASES + "/enable_tied.v"}, "chains 6 give back a different pattern"),
     ("scan_shift", {"netlist": CASES + "/gate_closed.v"}, "give back a different pattern"),
+    ("scan_shift", {"netlist": CASES + "/gate_unknown.v"}, "got x"),
     ("scan_shift", {"netlist": CASES + "/broken_chain.v"}, "can't be traced"),
     ("slvt_share", {"def": CASES + "/good.def"}, None),
     ("slvt_share", {"def": CASES + "/slvt_heavy.def"}, "over 35%"),
@@ -88,7 +89,6 @@ def main():
     parser.add_argument("--order", default="", help="the layout's chain list, for scan_chains to compare")
     parser.add_argument("--work", default="build/checks")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--simulator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--only", default="", help="keys, separated by commas")
@@ -104,7 +104,7 @@ def main():
         return 1
     values = {"python": shlex.quote(sys.executable), "folder": shlex.quote(FOLDER), "def": shlex.quote(arguments.def_file),
               "netlist": shlex.quote(arguments.netlist), "order": "--order " + shlex.quote(arguments.order) if arguments.order else "",
-              "work": shlex.quote(arguments.work), "simulator": shlex.quote(arguments.simulator), "threads": arguments.threads}
+              "work": shlex.quote(arguments.work), "threads": arguments.threads}
     for setting in arguments.set:
         name, _, value = setting.partition("=")
         values[name] = shlex.quote(value)

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import os
 import re
-import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -11,42 +10,7 @@ import time
 import design
 import scan_chains
 
-CELL_MODELS = os.path.join(design.PLATFORM, "verilog", "stdcell")
-MACRO_MODELS = ["tb/models/macro_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_64x64.sv"]
 HELD_HIGH = ("scan_en", "test_mode", "core_rst_n", "reg_rst_n")
-
-# the platform's flop models are tables, which gave wrong shifted data in the
-# simulator, so the bench takes plain flops of the same function; clock gates
-# keep the platform's model
-SEQUENTIAL = [
-    ("SDFH", ["QN", "D", "SE", "SI", "CLK"], "  output reg QN;\n  input D, SE, SI, CLK;\n  always @(posedge CLK) QN <= ~(SE ? SI : D);\n"),
-    ("SDFL", ["QN", "D", "SE", "SI", "CLK"], "  output reg QN;\n  input D, SE, SI, CLK;\n  always @(negedge CLK) QN <= ~(SE ? SI : D);\n"),
-    ("DFFHQN", ["QN", "D", "CLK"], "  output reg QN;\n  input D, CLK;\n  always @(posedge CLK) QN <= ~D;\n"),
-    ("DFFLQN", ["QN", "D", "CLK"], "  output reg QN;\n  input D, CLK;\n  always @(negedge CLK) QN <= ~D;\n"),
-    ("DFFHQ", ["Q", "D", "CLK"], "  output reg Q;\n  input D, CLK;\n  always @(posedge CLK) Q <= D;\n"),
-    ("DFFLQ", ["Q", "D", "CLK"], "  output reg Q;\n  input D, CLK;\n  always @(negedge CLK) Q <= D;\n"),
-]
-
-
-def sequential_models(netlist, cells):
-    with open(os.path.join(CELL_MODELS, "asap7sc7p5t_SEQ_RVT_TT_220101.v")) as file:
-        platform = file.read()
-    text = {}
-    for cell in sorted({cell for cell, pins in netlist.instances.values()}):
-        if cell not in cells or not design.sequential(cell) and not cell.startswith("ICG"):
-            continue
-        model = re.sub(r"_75t_\w+$", "_75t_R", cell)
-        if cell.startswith("ICG"):
-            match = re.search(r"^module %s \(.*?^endmodule" % model, platform, re.M | re.S)
-            if match is None:
-                raise design.CheckError("no model for %s" % cell)
-            text[model] = match.group(0) + "\n"
-            continue
-        family = next((entry for entry in SEQUENTIAL if re.match(entry[0] + "x", cell)), None)
-        if family is None or sorted(cells[cell]["pins"]) != sorted(family[1] + ["VDD", "VSS"]):
-            raise design.CheckError("no plain model for %s" % cell)
-        text[model] = "module %s (%s);\n%sendmodule\n" % (model, ", ".join(family[1]), family[2])
-    return "`timescale 1ns/10ps\n" + "".join(text[model] for model in sorted(text))
 
 
 def bench(netlist, chains, cycles):
@@ -112,19 +76,22 @@ endmodule
 """ % {"chains": len(chains), "cycles": cycles, "lengths": lengths, "inverted": inverted, "ties": ties}
 
 
-def run(command, log, timeout):
-    with open(log, "w") as file:
-        try:
-            return subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=timeout).returncode
-        except subprocess.TimeoutExpired:
-            return "timed out after %d s" % timeout
+# the simulation runs in a session of its own, so that a time-out ends it whole
+def run(command, timeout):
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output = process.communicate(timeout=timeout)[0]
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        return "timed out after %d s" % timeout, ""
+    return process.returncode, output
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--work", default="build/checks/scan_shift")
-    parser.add_argument("--simulator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
@@ -135,7 +102,6 @@ def main():
         cells = design.read_lef()
         netlist.connect(cells)
         traced = scan_chains.trace(netlist)
-        sequential = sequential_models(netlist, cells)
     except design.CheckError as error:
         print("scan_shift not run: %s" % error)
         return 1
@@ -149,43 +115,27 @@ def main():
     longest = max(len(chain["flops"]) for chain in chains)
     cycles = 2 * longest + 32
 
-    # the platform models one threshold only, and the others share its function
     work = arguments.work
     os.makedirs(work, exist_ok=True)
-    with open(arguments.netlist) as file:
-        text = file.read()
-    with open(os.path.join(work, "netlist.v"), "w") as file:
-        file.write(re.sub(r"\b(\w+_ASAP7_75t_)(SL|L|SRAM)\b", r"\1R", text))
     with open(os.path.join(work, "scan_shift_tb.sv"), "w") as file:
         file.write(bench(netlist, chains, cycles))
-    with open(os.path.join(work, "sequential.v"), "w") as file:
-        file.write(sequential)
+    log_path = os.path.join(work, "run.log")
+    if os.path.exists(log_path):
+        os.remove(log_path)
+    traced_at = time.time()
 
-    models = sorted(path for path in glob.glob(os.path.join(CELL_MODELS, "asap7sc7p5t_*_RVT_*.v")) if "_SEQ_" not in path)
-    models += [os.path.join(CELL_MODELS, "empty.v"), os.path.join(work, "sequential.v")]
-    missing = [path for path in models + MACRO_MODELS if not os.path.exists(path)]
-    if missing:
-        print("scan_shift not run: no model %s" % missing[0])
-        return 1
-    command = shlex.split(arguments.simulator) + [
-        "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-        "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps", "-j", str(arguments.threads),
-        "--Mdir", os.path.join(work, "obj"), "--top-module", "scan_shift_tb", "-o", "scan_shift"] + \
-        models + MACRO_MODELS + [os.path.join(work, "netlist.v"), os.path.join(work, "scan_shift_tb.sv")]
-    binary = os.path.join(work, "obj", "scan_shift")
-    if os.path.exists(binary):
-        os.remove(binary)
-    status = run(command, os.path.join(work, "build.log"), arguments.timeout)
-    built = time.time()
-    if status != 0:
-        print("scan_shift not run: the build of the simulation failed (%s), see %s" % (status, os.path.join(work, "build.log")))
-        return 1
-    status = run([binary, "+verilator+rand+reset+2", "+verilator+seed+1"],
-                 os.path.join(work, "run.log"), arguments.timeout)
+    # shift simulation with the kit's cell models
+    command = ["make", "--no-print-directory", "scan-shift", "SCAN_SHIFT_DIR=" + work,
+               "SCAN_SHIFT_NETLIST=" + arguments.netlist, "SCAN_SHIFT_THREADS=%d" % arguments.threads]
+    status, output = run(command, arguments.timeout)
     finished = time.time()
-
-    with open(os.path.join(work, "run.log")) as file:
+    if not os.path.exists(log_path):
+        print(output.strip()[-2000:])
+        print("scan_shift not run: the simulation left no log (%s)" % status)
+        return 1
+    with open(log_path) as file:
         log = file.read()
+
     results = re.findall(r"^CHAIN (\d+) length (\d+) compared (\d+) mismatches (\d+)$", log, re.M)
     compared = sum(int(result[2]) for result in results)
     mismatches = sum(int(result[3]) for result in results)
@@ -194,12 +144,14 @@ def main():
     print("scan_shift %d chains, %d cycles, %d bits compared, %d mismatches"
           % (len(results), cycles, compared, mismatches))
     print("lengths: %s" % " ".join(str(len(chain["flops"])) for chain in chains))
-    print("setup: scan_en and test_mode 1, resets released, other inputs 0, core_clk and reg_clk at 10 ns, random start state")
+    print("setup: scan_en and test_mode 1, resets released, other inputs 0, core_clk and reg_clk at 10 ns, every flop unknown at the start")
     print("inverting chains: %s" % (" ".join(str(index) for index, chain in enumerate(chains) if chain["parity"]) or "none"))
-    print("time: build %.0f s, simulation %.0f s" % (built - started, finished - built))
+    print("time: chain trace %.0f s, simulation %.0f s (%s)" % (traced_at - started, finished - traced_at, log_path))
     problems = []
     if status != 0:
-        problems.append("the simulation ended with %s" % status)
+        problems.append("the simulation %s" % ("ended with exit status %d" % status if isinstance(status, int) else status))
+        if log.strip():
+            print("\n".join(log.strip().splitlines()[-10:]))
     if len(results) != len(chains) or compared != expected:
         problems.append("%d chain results and %d bits compared, %d expected" % (len(results), compared, expected))
     if failed:

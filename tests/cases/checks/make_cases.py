@@ -22,7 +22,11 @@ def netlist(fault=None, order=None):
 
     # clocks, scan enable and ties
     place("BUFx4", "clock_core_buffer", [("Y", "core_clock_0"), ("A", "core_clk")])
-    gate = ("tie_net", "tie_net") if fault == "gate_closed" else ("enable", "scan_enable_0")
+    gate = ("enable", "scan_enable_0")
+    if fault == "gate_closed":
+        gate = ("tie_net", "tie_net")
+    elif fault == "gate_unknown":
+        gate = ("floating_enable", "tie_net")
     place("ICGx1", "\\u_gate.u_icg ", [("GCLK", "core_clock_gated"), ("ENA", gate[0]), ("SE", gate[1]), ("CLK", "core_clock_0")])
     place("BUFx4", "clock_reg_buffer", [("Y", "reg_clock_0"), ("A", "reg_clk")])
     place("BUFx2", "scan_enable_buffer", [("Y", "scan_enable_0"), ("A", "scan_en")])
@@ -119,6 +123,8 @@ def main():
         "enable_tied.v": netlist("enable_tied"),
         "long_chain.v": netlist("long_chain"),
         "gate_closed.v": netlist("gate_closed"),
+        # the clock gate's enable is driven by nothing, so its flops shift unknown data
+        "gate_unknown.v": netlist("gate_unknown"),
         # two of five logic cells are SLVT, 40%; the taps and fill are SLVT too but not counted
         "slvt_heavy.def": placed_def(CORE_ROWS, LOGIC + PHYSICAL + MACRO),
         "good.def": placed_def(CORE_ROWS, LOGIC[:4] + PHYSICAL + MACRO),
