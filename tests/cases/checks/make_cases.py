@@ -90,7 +90,7 @@ def netlist(fault=None, order=None):
 
 def placed_def(rows, components):
     lines = ["# %s" % NOTE, "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN spray_pa ;",
-             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 614412 138240 ) ;"]
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 641736 138240 ) ;"]
     lines += rows
     lines.append("COMPONENTS %d ;" % len(components))
     for index, (name, master) in enumerate(components):
@@ -99,8 +99,8 @@ def placed_def(rows, components):
     return "\n".join(lines) + "\n"
 
 
-# rows of the core in flow/config.mk (1.080 to 613.332 by 1.080 to 137.160)
-CORE_ROWS = ["ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 11338 BY 504 STEP 54 270 ;"]
+# rows of the core in flow/config.mk (1.080 to 640.656 by 1.080 to 137.160)
+CORE_ROWS = ["ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 11844 BY 504 STEP 54 270 ;"]
 NARROW_ROWS = ["ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 11000 BY 504 STEP 54 270 ;"]
 
 LOGIC = [("cell_%d" % index, "%s_ASAP7_75t_%s" % (master, threshold))
