@@ -3,296 +3,231 @@ SPRAY-PA design review
 ======================
 
 The architecture of SPRAY-PA was reviewed against the requirements before
-design work began. Each finding was shown with a concrete case, and the
-architecture was fixed before the specification was written. A second reading
-of the architecture found six more cases (R2-1 to R2-6), which the
-specification settles. The test names are the testbench runs (``+test=NAME``).
+design work began, and each finding was shown with a concrete case. Findings
+DR1 to DR12 come from that review and R2-1 to R2-6 from a second reading of
+the architecture, and the specification settles them. C1 to C5 are changes
+made after the review, because a synthesis, placement or scan check showed
+the failing case, and V1 to V4 come from the review of those changes.
+
+A test is a testbench run (``test=NAME``) and a run is a record in runs/.
+The state is that of run layout-01 (commit cc694d9), whose sign-off passed
+every testbench run on the RTL and on the final netlist. Closed means that the
+covering test or run passes there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 10 30 20
+   :widths: 6 32 9 27 14 12
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - State
    * - DR1
-     - A triangle whose vertices share a bank (slots 30 to 32 of a list under
-       an XOR bank map) was never granted, because the grant took a whole
-       triangle or nothing, and the block hung.
+     - A triangle whose vertices share a bank was never granted, because the
+       grant took a whole triangle or nothing, and the block hung.
      - serious
-     - Each missing vertex is granted on its own into a port register, and the
-       pair leaves once complete.
+     - Each missing vertex is granted on its own into a port register.
      - ``test=conflicts``, ``test=random``
+     - closed
    * - DR2
-     - With rows of 64 vertices, slots s and s + 64 fell in one bank and every
-       mesh pair took two cycles, about 1.0 triangle a cycle.
+     - With rows of 64 vertices, slots s and s + 64 shared a bank and a mesh
+       ran at about 1.0 triangle a cycle.
      - serious
-     - The port registers act as a four-entry vertex cache, so a mesh pair
-       reads two new vertices. The bank map keeps three consecutive slots
-       apart and is chosen by conflict count over row lengths 16 to 960.
-     - ``test=workload``, the conflict table in the SPRAY-PA
-       specification, section Bank map
+     - The port registers cache four vertices, and the bank map keeps three
+       consecutive slots apart at every row length from 16 to 960.
+     - ``test=workload``
+     - closed, 1.672
    * - DR3
-     - Strip and fan beats of six triangles each, admitted while the queue had
-       room, went past the ten-cycle limit (12 cycles for the second beat,
-       about 50 for a beat behind fourteen others).
+     - Strip and fan beats of six triangles, let in while the queue had room,
+       took up to about 50 cycles against 10.
      - serious
      - ``rs_ready`` follows the walker cycles that accepted beats still owe.
-       The queue absorbs only port stalls.
      - ``test=latency``
+     - closed, 10 cycles
    * - DR4
-     - A fan of 1,100 rim vertices kept its pivot's slot referenced, release
-       stopped at the pivot, and the ring filled before the fan could end.
+     - A fan of 1,100 rim vertices held its pivot's slot, and the ring filled
+       before the fan ended.
      - serious
-     - The pivot is pinned in a port register after its first read and its
-       reference retires then.
+     - The pivot is pinned in a port register after its first read and
+       retires then.
      - ``test=long_fan``, the slot protocol model
+     - closed
    * - DR5
-     - A stall lost the read that was inside the macro, because the frozen bank
-       re-read the next command's row. An aged write could also take a frozen
-       bank.
+     - A stall lost the read inside the macro, and an aged write could take a
+       frozen bank.
      - serious
-     - Each bank keeps the row its macro last sampled and reads it again while
-       frozen. A bank with a frozen read takes no write.
+     - A frozen bank re-reads the row its macro last sampled and takes no
+       write.
      - ``test=stalls``
+     - closed
    * - DR6
-     - A slot released while its negative delta was still buffered had that
-       delta written over its zero later, so its next count never reached zero
-       and release stopped a ring later.
+     - A delta still buffered at release was later written over the zero, and
+       release stopped a ring later.
      - serious
-     - A count is kept as the table entry plus its pending delta, and a
-       release writes neither, so no delta can outlive its slot's count.
-     - the count unit model, ``test=random``
+     - A count is the table entry plus its pending delta, and a release writes
+       neither.
+     - ``test=random``, the count unit model
+     - closed
    * - DR7
-     - BIST could start with the last pairs of a draw frozen by a stall, and
-       those pairs then left with March data.
+     - BIST could start with pairs frozen by a stall, which then left with
+       March data.
      - serious
-     - BIST starts only when the whole block is idle. Any other start is
+     - BIST starts only when the whole block is idle, and any other start is
        refused and flagged.
      - ``test=bist``
+     - closed
    * - DR8
-     - A last beat flagged with the wrong topology was dropped with its end of
-       draw, the draw stayed open and every later beat was dropped too.
+     - A last beat with the wrong topology was dropped with its end of draw,
+       and every later beat was dropped too.
      - serious
-     - A topology change is flagged and ends the draw, and no dropped beat
-       loses its end of draw.
+     - A topology change is flagged and ends the draw, and a dropped beat
+       keeps its end of draw.
      - ``test=errors``
+     - closed
    * - DR9
-     - Lowering W from 512 to 16 in the middle of a draw closed slots that beats
-       already in flight still named.
+     - Lowering W in mid-draw closed slots that beats in flight still named.
      - moderate
-     - The conventions are sampled at the first beat of each draw.
+     - The conventions are sampled at each draw's first beat.
      - ``test=registers``
+     - closed
    * - DR10
-     - The registers of the architecture came to about 11,600 flops, more than eleven
-       chains of 1,000 hold.
+     - The architecture's registers, about 11,600 flops, overfilled eleven
+       chains of 1,000.
      - serious
      - No pipeline registers in the bank channels, a broadcast write bus, an
-       eight-beat queue and the skid at the port registers, about 7,500 flops.
-       The RTL as built has 10,870 core flops with a four-beat queue (see
-       C5), 99% of what eleven chains hold.
-     - flop counts in runs/, the chain check after scan insertion
+       eight-beat queue and the skid at the port registers.
+     - layout-01
+     - closed, 991 longest chain
    * - DR11
-     - A command register beside a macro reached its pin at FF in about 64 ps,
-       against 50 ps of hold and 8 ps of uncertainty, 6 ps of slack instead of
+     - A command register beside a macro left 6 ps of hold at FF instead of
        45.
      - serious
-     - Command and write-data registers are central, the macro clock pins
-       arrive 40 to 80 ps early, and delay cells fill what is left.
-     - the SRAM path slack script at SS and FF in func and mbist
+     - Command registers are central, the macro clock leads by 40 to 80 ps and
+       delay cells fill the rest.
+     - layout-01
+     - open, 43.1 ps and 31 to 85 ps lead
    * - DR12
-     - Bank 0 to the far lane is about 365 um, and the crossbar stage needed
-       about 790 ps instead of the 450 ps planned.
+     - The crossbar stage from bank 0 needed about 790 ps instead of 450.
      - moderate
-     - No capture at the banks. The read runs from the macro through the pair
-       merge into the central port registers, about 750 ps estimated, and
-       placement must hold its margin (see V2).
-     - the placed worst SRAM-to-port-register path in runs/ (+72.5 ps in
-       place-04)
+     - No capture at the banks. The read runs into central port registers and
+       placement holds its margin.
+     - place-04, layout-01
+     - closed
    * - R2-1
-     - A pinned fan pivot's slot was released, reallocated and rewritten while
-       the fan went on. Its tag still hit, so a later triangle naming the slot
-       got the old pivot instead of the new vertex.
+     - A pinned pivot's slot was released and rewritten, and its tag still
+       hit, so a later triangle got the old pivot.
      - serious
-     - A release invalidates any port register tagged with the slot. The pinned
-       pivot is selected by the walker's flags, not by its tag.
+     - A release invalidates any port register tagged with the slot, and the
+       pinned pivot is selected by the walker's flags.
      - ``test=long_fan``
+     - closed
    * - R2-2
-     - With the next draw's slots allocated and written before the last beat
-       of the current draw arrived, its end of draw closed those slots too, and
-       they could be released before their first reference.
+     - An end of draw closed the next draw's slots, which could be released
+       before their first reference.
      - serious
-     - An end of draw closes only up to the newest slot referenced, that beat
-       included.
+     - An end of draw closes only up to the newest slot referenced.
      - ``test=topologies``, the slot protocol model
+     - closed
    * - R2-3
-     - A draw whose last beat completes no triangle (no lanes, a restart or an
-       incomplete primitive) had no triangle left to carry its end of draw, so
-       setup never saw the draw end.
+     - A draw whose last beat completes no triangle had nothing to carry its
+       end of draw.
      - serious
      - An empty primitive beat with ``pp_end_of_draw`` follows in order.
      - ``test=topologies``
+     - closed
    * - R2-4
-     - A list with adjacency at one beat a cycle, six new slot-table words a
-       beat, filled the eight-entry delta buffer at the third beat, because
-       ``rs_ready`` did not look at the count unit.
+     - A list with adjacency filled the delta buffer at the third beat,
+       because ``rs_ready`` ignored the count unit.
      - serious
-     - ``rs_ready`` also follows ``count_ready``, which reserves delta buffer
-       entries for the increments and later decrements of every beat that can
-       still be accepted. The buffer has 32 entries.
+     - ``rs_ready`` follows ``count_ready``, which reserves buffer entries,
+       and the buffer has 32 entries.
      - ``test=random``, the count unit model
+     - closed
    * - R2-5
-     - A release cleared the slot's field in an eviction whose macro read had
-       already returned the old count, and that eviction then wrote the old
-       count over the released zero.
+     - A release cleared its field in an eviction that had already read the
+       old count, which was then written back.
      - serious
-     - As for DR6, a release writes nothing to the table, so there is no
-       released zero for an eviction to overwrite. The release check keeps
-       its own copy of the word, loaded from the macro and its pending delta.
-     - the count unit model, ``test=random``
+     - A release writes nothing to the table, and the release check keeps its
+       own copy of the word.
+     - ``test=random``, the count unit model
+     - closed
    * - R2-6
-     - The collar select is fixed by case analysis in both func and mbist, so
-       its path to the collars up to 330 um away was timed in no mode. A slow
-       select could leave March data in the slot table or fail a good macro.
+     - The collar select was fixed by case analysis in both modes, so its
+       330 um path was timed in none.
      - serious
-     - Every macro enable stays low for four cycles on each side of a select
-       change, and the select is timed as a four-cycle multicycle in an
-       analysis without the case setting.
-     - the BIST guard assertion, the select multicycle in the constraints,
-       ``test=bist``
-
-Changes after the review
-========================
-
-The changes below were made to the architecture after the review, because
-synthesis, placement or the scan check of a placed run showed the failing
-case. They are listed in the same
-form.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 7 33 10 30 20
-
-   * - Id
-     - Failing case
-     - Severity
-     - Fix, or reason for none
-     - Covered by
+     - Macro enables stay low four cycles around a select change, and the
+       select is a four-cycle multicycle in ``func``.
+     - ``test=bist``, layout-01
+     - closed
    * - C1
-     - The count unit's buffer occupancy was a popcount of the next valid
-       vector in the merge cycle, and the eviction added its delta to the
-       macro read data in the cycle of the read. Synthesis missed the clock by
-       668 ps on a path into ``occupancy`` (place-01), and placement left
-       -325.8 ps there (place-02).
+     - The count unit's occupancy and eviction sum missed the clock by 668 ps
+       in synthesis and 325.8 ps after placement.
      - serious
-     - Each record's entry is found one cycle ahead, the free entries keep an
-       order from which increment records take entries from the bottom and
-       decrement records from the top, the occupancy is 32 less a registered
-       free count, and the eviction and the prefetch register the read data
-       before the add. Release may wait about four cycles for the next copy.
-     - the RTL assertions of the count unit, ``test=random`` and
-       ``test=stalls`` for the registered hit and the free-entry order,
-       the count unit model for the rest, place-04 (+28.4 ps after placement)
+     - Entries are found a cycle ahead, the free entries keep an order, and
+       read data is registered before the add.
+     - ``test=random``, ``test=stalls``, place-02, place-04
+     - closed
    * - C2
-     - The TRIANGLES counter took the ``pp_ready`` input through its carry
-       chain, -272 ps after placement (place-01).
+     - ``pp_ready`` drove the TRIANGLES carry chain, -272 ps after placement.
      - serious
-     - The triangles of a transfer are registered in the output stage and
-       counted one cycle later. A register write at that edge wins.
-     - ``test=registers``
+     - The triangles of a transfer are counted one cycle later.
+     - ``test=registers``, place-01
+     - closed
    * - C3
-     - The wide datapath registers used load multiplexers, and ``pp_ready``
-       drove 1,536 multiplexer selects of the output register. The block had
-       no clock gate (92,234 cells in place-01).
+     - ``pp_ready`` drove 1,536 multiplexer selects of the output register,
+       and the block had no clock gate.
      - moderate
-     - Clock gates with their test enable on ``scan_en`` clock the port
-       registers, skid, output register, write buffer and reference queue
-       (85,313 cells in place-02, 15 gates and 4,973 flops in the RTL as
-       built).
+     - Clock gates with ``scan_en`` as test enable clock the wide registers.
      - every testbench run, place-02
+     - closed
    * - C4
-     - The hold was decoded from the reset, the table-ready flag and BIST's
-       ``running``, so ``sa_valid`` and ``vw_ready`` passed through that
-       decode and missed their 400 ps output budget by 42 ps in a synthesis
-       estimate.
+     - The decoded hold put ``sa_valid`` and ``vw_ready`` 42 ps past their
+       400 ps budget.
      - serious
-     - The hold is a register, so every held port is one AND gate from
-       registers. It is loaded from the reset stage one cycle ahead of the
-       internal reset, so the ports still close in the first cycle of
-       reset. The ports open one cycle after the table clear ends and close
-       one cycle after BIST's ``running`` rises, within its quiet cycles.
-     - ``test=resets``, ``test=bist``, place-04 (every path met after
-       placement)
+     - The hold is a register, loaded one cycle ahead of the internal reset.
+     - ``test=resets``, ``test=bist``, place-04
+     - closed
    * - C5
-     - After the count unit's change the block had 11,177 ``core_clk``
-       flops, more than eleven chains of 1,000 hold (place-03).
+     - 11,177 ``core_clk`` flops overfilled eleven chains of 1,000.
      - serious
-     - ``rs_ready`` lets in at most five beats ahead of the walker's output,
-       one of them always in the walk register, so the reference queue never
-       held more than its head and three entries. The queue is cut to four
-       beats, 304 flops fewer.
-     - the queue's overflow assertion, every testbench run, the chain check
-       after scan insertion
-
-Review of the later changes
-===========================
-
-The changes C1 to C5 were reviewed against the requirements and the
-specification with concrete cases. C2, C3, C5 and the release rule held, and
-the four findings below were made.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 7 33 10 30 20
-
-   * - Id
-     - Failing case
-     - Severity
-     - Fix, or reason for none
-     - Covered by
+     - The reference queue is cut to four beats, which ``rs_ready`` never
+       exceeds.
+     - place-03, layout-01
+     - closed, 991 longest chain
    * - V1
-     - The count unit's table write data (the read data plus the delta, added
-       in the write cycle) runs through the collar into the slot-table macro
-       with +31.9 ps (macro 2) and +35.1 ps (macro 0) in place-04 with ideal
-       clocks. Once the clock tree puts the macro clock 40 to 80 ps ahead of
-       the registers that drive it, as the specification requires, the path
-       is short of the 45 ps margin by about 53 to 93 ps. After reset, slots
-       8 to 10 are taken and written, and one list beat names 10, 9 and 8
-       with end of draw. About four cycles after the last decrement, word 2
-       is evicted through that path.
+     - The slot-table write data, added in the write cycle, missed the 45 ps
+       margin once the macro clock leads.
      - serious
-     - Fixed. The sum is registered in the word register and written from
-       registers three cycles after the read. The entry is released in the
-       sum cycle, and a macro takes no read in the cycle after an eviction
-       read. The macro clock now leads in the layout's timing too.
-     - the count unit's RTL assertions, ``test=random``, the count unit
-       model, and the SRAM path script on the routed layout (runs/)
+     - The sum is registered and written three cycles after the read.
+     - ``test=random``, layout-01
+     - open, 43.1 ps hold at FF
    * - V2
-     - The read path's fallback, a capture stage of 2,048 flops, no longer
-       fits the scan chains, because the 10,870 ``core_clk`` flops leave room
-       for 130 in eleven chains of 1,000.
+     - A capture stage of 2,048 flops for the read path no longer fits the
+       chains.
      - moderate
-     - The specification no longer offers the fallback, and placement must
-       hold the read path's margin (+72.5 ps with ideal clocks in place-04).
-     - the placed worst SRAM-to-port-register path in runs/
+     - The fallback is dropped, and placement holds the read path's margin.
+     - layout-01
+     - closed
    * - V3
-     - Row C1 cited the count unit model, but the model leaves out the two new
-       mechanisms, the registered hit of the grouping stage and the order of
-       the free entries.
+     - C1 cited the count unit model for two mechanisms that the model leaves
+       out.
      - minor
-     - C1 cites the RTL assertions and the testbench for those two, and the
-       model for the rest.
-     - the RTL assertions of the count unit, ``test=random``,
-       ``test=stalls``
+     - C1 cites the RTL assertions and the testbench for those two.
+     - ``test=random``, ``test=stalls``
+     - closed
    * - V4
-     - With ``pp_valid`` and ``pp_ready`` high, a core reset raised the
-       internal reset at edge x but cleared ``pp_valid`` only at x + 1, so
-       setup took a primitive while the block was in reset.
+     - A core reset let setup take a primitive at the edge that raised the
+       internal reset.
      - minor
-     - ``pp_valid`` is the output register's valid ANDed with the inverted
-       hold, which rises at edge x, and the output register keeps its pair
-       while the port is closed. ``pp_valid`` is low from edge x, as the other
-       ports are, and no primitive leaves during the hold.
+     - ``pp_valid`` is ANDed with the inverted hold, which rises at that
+       edge.
      - ``test=resets``
+     - closed
+
+DR11 and V1 stay open on the routed layout. Six of the 24 macro clock pins
+lead their registers by 31 to 85 ps against 40 to 80 ps, and four SRAM input
+groups have 43.1 to 44.6 ps of hold at FF against 45 ps, the worst on the
+write data of slot-table macro 1. Setup at SS meets the 45 ps margin on every
+SRAM path, which closes DR12 and V2.

@@ -314,7 +314,7 @@ Register port (west)
      - read data, valid while ``rp_ack`` is high, from a ``reg_clk`` register
      - 2.5 ns
 
-The registers are listed in the SPRAY-PA specification, section Registers.
+The registers are listed in section Registers.
 
 Clocks, resets and test pins
 ----------------------------
@@ -368,6 +368,432 @@ Clocks, resets and test pins
      - 12
      - chain outputs
      - west
+
+
+Registers
+=========
+
+The block has nine 32-bit registers in the ``core_clk`` domain, reached
+through the register port. ``rp_addr`` is decoded in all eight bits, so no
+register has an alias. An address that names no register reads 0 and ignores
+writes, a bit that a register does not define reads 0, and a write to a
+read-only register or field has no effect. Every access returns in
+``rp_rdata`` the register's value in the core cycle of the access, a write
+included. This section is the BIST register map of the hand-off.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 18 10 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Content
+   * - 0x00
+     - CONVENTION
+     - rw
+     - 0x0000_0200
+     - conventions of the upstream, sampled at the first beat of each draw
+   * - 0x01
+     - STATUS
+     - ro
+     - 0x0000_0000
+     - ready, BIST running and idle, live
+   * - 0x02
+     - ERROR
+     - rw1c
+     - 0x0000_0000
+     - sticky protocol and command errors
+   * - 0x03
+     - SLOTS
+     - ro
+     - 0x0000_0000
+     - slot occupancy, live
+   * - 0x04
+     - QUEUES
+     - ro
+     - 0x0000_0000
+     - reference queue and write buffer occupancy, live
+   * - 0x05
+     - TRIANGLES
+     - rw
+     - 0x0000_0000
+     - triangles sent on the primitive port
+   * - 0x06, 0x07
+     - none
+     -
+     - 0x0000_0000
+     - read 0, writes ignored
+   * - 0x08
+     - BIST_CONTROL
+     - w1, ro
+     - 0x0000_0000
+     - BIST start, and BIST running when read
+   * - 0x09
+     - BIST_STATUS
+     - ro
+     - 0x0000_0000
+     - done and pass of the last run, refused of the last start
+   * - 0x0A
+     - BIST_FAIL
+     - ro
+     - 0x0000_0000
+     - fail flag of each of the 20 macros
+   * - 0x0B to 0xFF
+     - none
+     -
+     - 0x0000_0000
+     - read 0, writes ignored
+
+The access types are rw (read and write), ro (read only), rw1c (a written 1
+clears the bit, a written 0 leaves it) and w1 (a written 1 acts, a written 0
+does nothing). Every register takes its reset value from the core reset, and
+a reset of the register side alone changes none of them. STATUS reads
+0x0000_0000 while the slot table is cleared after a core reset and
+0x0000_0005 (ready and idle) from the end of the clear until traffic starts.
+
+.. list-table:: Register fields
+   :header-rows: 1
+   :widths: 16 10 18 8 12 36
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - CONVENTION
+     - 9:0
+     - reuse window W
+     - rw
+     - 512
+     - the upstream's reuse window (SPRAY-PA specification, section
+       Closure), legal 16 to 960
+   * - CONVENTION
+     - 16
+     - provoking vertex last
+     - rw
+     - 0
+     - 0 the first vertex of a triangle provokes, 1 the last
+   * - STATUS
+     - 0
+     - ready
+     - ro
+     - 0
+     - the core reset is over and the slot table is cleared
+   * - STATUS
+     - 1
+     - BIST running
+     - ro
+     - 0
+     - a BIST run is in progress, from the edge that takes the start to the
+       edge that sets done, or to the abandon of the run
+   * - STATUS
+     - 2
+     - idle
+     - ro
+     - 0
+     - no slot is allocated, the reference ingress, reference queue, walker
+       and write buffer are empty, no pair is between the walker and the
+       output register, the output register is empty and the count unit has
+       no change pending
+   * - ERROR
+     - 0
+     - vw unallocated
+     - rw1c
+     - 0
+     - vertex write to a slot that is not allocated
+   * - ERROR
+     - 1
+     - vw rewrite
+     - rw1c
+     - 0
+     - vertex write to a slot already written or waiting in the write buffer
+   * - ERROR
+     - 2
+     - rs range
+     - rw1c
+     - 0
+     - reference to a slot that is not open
+   * - ERROR
+     - 3
+     - rs topology change
+     - rw1c
+     - 0
+     - beat whose topology differs from its draw's
+   * - ERROR
+     - 4
+     - rs bad topology
+     - rw1c
+     - 0
+     - ``rs_topology`` above 4
+   * - ERROR
+     - 5
+     - rs bad count
+     - rw1c
+     - 0
+     - ``rs_count`` above 6
+   * - ERROR
+     - 6
+     - BIST refused
+     - rw1c
+     - 0
+     - a BIST start was refused or abandoned
+   * - ERROR
+     - 7
+     - bad convention
+     - rw1c
+     - 0
+     - a CONVENTION write with W outside 16 to 960 was ignored
+   * - SLOTS
+     - 10:0
+     - allocated
+     - ro
+     - 0
+     - slots handed out on ``sa_`` and not yet released, 0 to 1,024
+   * - SLOTS
+     - 26:16
+     - open
+     - ro
+     - 0
+     - allocated slots that are not yet closed, 0 to 1,024
+   * - QUEUES
+     - 3:0
+     - reference queue
+     - ro
+     - 0
+     - accepted beats waiting for the walker, 0 to 4
+   * - QUEUES
+     - 10:8
+     - write buffer
+     - ro
+     - 0
+     - accepted vertices not yet written to their bank, 0 to 4
+   * - TRIANGLES
+     - 31:0
+     - triangles
+     - rw
+     - 0
+     - triangles sent on the primitive port, wrapping at 2^32
+   * - BIST_CONTROL
+     - 0
+     - start, running
+     - w1, ro
+     - 0
+     - a written 1 starts a run if the block allows it. Reads as STATUS[1]
+   * - BIST_STATUS
+     - 0
+     - done
+     - ro
+     - 0
+     - the last run that was taken has ended
+   * - BIST_STATUS
+     - 1
+     - pass
+     - ro
+     - 0
+     - with done, no macro failed in that run
+   * - BIST_STATUS
+     - 2
+     - refused
+     - ro
+     - 0
+     - the last start was refused or abandoned
+   * - BIST_FAIL
+     - 15:0
+     - vertex macro failed
+     - ro
+     - 0
+     - one bit for each 64x256 macro, see table BIST_FAIL bits
+   * - BIST_FAIL
+     - 19:16
+     - slot-table macro failed
+     - ro
+     - 0
+     - one bit for each two-port 64x64 macro, both ports
+
+The errors and their effect on the traffic are described in the SPRAY-PA
+specification, section Protocol errors. The outcome of a register access
+that meets a counter update, a new error or a draw's first beat is given in
+section Requests that meet.
+
+CONVENTION
+----------
+
+W is judged on the written bits 9:0 alone. A write with W from 16 to 960 takes
+bits 9:0 and bit 16, and a write with W outside that range keeps the whole old
+value and sets ERROR[7]. A write during a draw applies from the next draw.
+
+Occupancy counters
+------------------
+
+SLOTS and QUEUES show the state of the core in the cycle of the read.
+SLOTS[10:0] counts the slots between the release pointer and the allocation
+pointer of the ring, and SLOTS[26:16] those between the closure pointer and
+the allocation pointer (SPRAY-PA specification, section Slots). Once every
+slot is released both are 0. QUEUES[3:0] counts the beats in the reference
+queue, its head register included, and QUEUES[10:8] the vertices in the
+four-entry write buffer.
+
+TRIANGLES counts 1 for a transferred beat of one triangle and 2 for a beat of
+two, and 0 for an empty end-of-draw beat. The triangles of a transfer at edge
+t are added at edge t + 1.
+
+BIST_FAIL bits
+--------------
+
+Each macro wrapper compares the data of every March read with the expected
+pattern and keeps a sticky fail flag, which BIST_FAIL shows. In a two-port
+macro every March write goes through the write port and every read through
+the read port, so its one bit covers both ports. The flags are cleared by a
+core reset and by a run in the cycle in which it raises the collar select,
+four cycles before its first macro access. They can rise during a run and
+keep their value after it until the next run raises the select. The place is the lower
+left corner of the macro in run layout-01 (commit cc694d9), with the north
+row of vertex macros at y = 90.336 um and the south row at y = 1.104 um.
+
+.. list-table:: BIST_FAIL bits at eight banks
+   :header-rows: 1
+   :widths: 8 44 18 30
+
+   * - Bit
+     - Macro instance
+     - Bank, macro
+     - Place (layout-01)
+   * - 0
+     - ``g_bank[0].u_bank/u_mem0.u_macro``
+     - bank 0, macro 0
+     - x = 16.200 um, north row
+   * - 1
+     - ``g_bank[0].u_bank/u_mem1.u_macro``
+     - bank 0, macro 1
+     - x = 16.200 um, south row
+   * - 2
+     - ``g_bank[1].u_bank/u_mem0.u_macro``
+     - bank 1, macro 0
+     - x = 67.446 um, north row
+   * - 3
+     - ``g_bank[1].u_bank/u_mem1.u_macro``
+     - bank 1, macro 1
+     - x = 67.446 um, south row
+   * - 4
+     - ``g_bank[2].u_bank/u_mem0.u_macro``
+     - bank 2, macro 0
+     - x = 103.950 um, north row
+   * - 5
+     - ``g_bank[2].u_bank/u_mem1.u_macro``
+     - bank 2, macro 1
+     - x = 103.950 um, south row
+   * - 6
+     - ``g_bank[3].u_bank/u_mem0.u_macro``
+     - bank 3, macro 0
+     - x = 155.196 um, north row
+   * - 7
+     - ``g_bank[3].u_bank/u_mem1.u_macro``
+     - bank 3, macro 1
+     - x = 155.196 um, south row
+   * - 8
+     - ``g_bank[4].u_bank/u_mem0.u_macro``
+     - bank 4, macro 0
+     - x = 453.276 um, north row
+   * - 9
+     - ``g_bank[4].u_bank/u_mem1.u_macro``
+     - bank 4, macro 1
+     - x = 453.276 um, south row
+   * - 10
+     - ``g_bank[5].u_bank/u_mem0.u_macro``
+     - bank 5, macro 0
+     - x = 504.522 um, north row
+   * - 11
+     - ``g_bank[5].u_bank/u_mem1.u_macro``
+     - bank 5, macro 1
+     - x = 504.522 um, south row
+   * - 12
+     - ``g_bank[6].u_bank/u_mem0.u_macro``
+     - bank 6, macro 0
+     - x = 541.026 um, north row
+   * - 13
+     - ``g_bank[6].u_bank/u_mem1.u_macro``
+     - bank 6, macro 1
+     - x = 541.026 um, south row
+   * - 14
+     - ``g_bank[7].u_bank/u_mem0.u_macro``
+     - bank 7, macro 0
+     - x = 592.272 um, north row
+   * - 15
+     - ``g_bank[7].u_bank/u_mem1.u_macro``
+     - bank 7, macro 1
+     - x = 592.272 um, south row
+   * - 16
+     - ``u_count_unit.u_table0.u_macro``, write and read port
+     - slot table
+     - x = 286.146 um, y = 97.152 um
+   * - 17
+     - ``u_count_unit.u_table1.u_macro``, write and read port
+     - slot table
+     - x = 306.504 um, y = 97.152 um
+   * - 18
+     - ``u_count_unit.u_table2.u_macro``, write and read port
+     - slot table
+     - x = 326.862 um, y = 97.152 um
+   * - 19
+     - ``u_count_unit.u_table3.u_macro``, write and read port
+     - slot table
+     - x = 347.220 um, y = 97.152 um
+
+At four banks bit 4b + m is macro m of bank b, and bits 16 to 19 are
+unchanged.
+
+BIST procedure
+--------------
+
+A run tests all 20 macros in parallel with March C- and two data backgrounds
+(SPRAY-PA specification, section Memory BIST). It is started and read through
+the register port as follows.
+
+#. Bring the block to rest. The upstream writes every slot it has taken on
+   ``sa_`` and ends its last draw, so that every slot is released, and setup
+   takes every primitive beat. The upstream then holds ``sa_ready``,
+   ``vw_valid`` and ``rs_valid`` low until the run and the table clear after
+   it are over.
+#. Read STATUS until it reads 0x0000_0005 (ready and idle).
+#. Write 1 to BIST_CONTROL.
+#. Read BIST_STATUS. Bit 2 set means that the start was refused or abandoned,
+   and no run takes place. Otherwise read BIST_STATUS until bit 0 (done) is
+   set.
+#. Read the result. BIST_STATUS[1] is set when no macro failed, and BIST_FAIL
+   gives each failed macro.
+#. Wait until STATUS[0] is set again. The ports then open by themselves.
+
+A start is taken only when the block is idle, the slot table is cleared
+(STATUS[0]) and no run is in progress. A start at any other time is refused.
+A refused start sets ERROR[6] and BIST_STATUS[2] and changes nothing else. No
+run takes place, STATUS[1] stays 0, the ports stay open and the traffic in
+flight goes on. BIST_STATUS[1:0] and BIST_FAIL keep the results of the last
+run. This holds for a start while traffic is in flight, while a stall on the
+primitive port holds pairs, while a run is in progress (that run completes)
+and during the slot table clear after a reset or a run. A written 0 does
+nothing.
+
+The edge that takes a start raises STATUS[1], and the ports close one cycle
+later, because the hold is a register. A transfer accepted at that edge makes
+the block busy, and the run is abandoned in its eight quiet cycles before any
+macro is touched. STATUS[1] then falls, the ports open again, done, pass and
+BIST_FAIL keep their values, and the start is flagged as refused in the same
+way. The transfer is kept.
+
+A run takes 1,304 core cycles, counted from the start of the core cycle in
+which the start write is performed to the edge that sets done and pass. The slot table clear of 64 cycles follows, so
+STATUS[0] rises about 1,370 cycles after the start. Done and pass of an
+earlier run are cleared when the quiet cycles end, eight cycles after the
+start, before the next access can reach the core. Seen from the register
+port, the testbench run ``test=bist`` measured 1,344 core cycles from raising
+``rp_req`` for the start to ``rp_ack`` of the first BIST_STATUS read that
+shows done (run layout-01, commit cc694d9). That figure includes the register
+port crossings and the polling. Every port is held not ready during the run
+and the table clear. A core reset during a run stops it at once and clears
+the results.
 
 
 Output stream
@@ -552,16 +978,14 @@ two requests meet on one address or resource.
      - Returns the value in the cycle of the core-side strobe. An ERROR bit is
        set at most three edges after the erroneous transfer (two for a beat,
        three for a vertex write)
-   * - A BIST start while traffic runs, or while a stall holds pairs
-     - Refused: ERROR[6] and BIST_STATUS[2] are set, nothing else changes and
-       the traffic goes on
+   * - A BIST start while traffic runs, while a stall holds pairs or while a
+       run is in progress
+     - Refused, and the traffic or the run goes on (see Registers, BIST
+       procedure)
    * - A transfer accepted at the first edge after a BIST start has been
        taken, before the ports close
-     - The run is abandoned in its quiet cycles before any macro is touched,
-       and the start is flagged as refused in the same way. The transfer is
-       kept
-   * - A BIST start while a run is in progress
-     - Refused in the same way
+     - The run is abandoned before any macro is touched, the start is flagged
+       as refused and the transfer is kept (see Registers, BIST procedure)
    * - Protocol errors
      - As in the SPRAY-PA specification, section Protocol errors. An erroneous
        write or beat is taken (ready stays as it was) and dropped, and a

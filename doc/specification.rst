@@ -1024,85 +1024,13 @@ whose beats name six new slot-table words (both ``test=random``).
 Registers
 =========
 
-The registers are 32 bits wide, addressed by ``rp_addr`` as a register index,
-and live in the ``core_clk`` domain. This table is the BIST register map of the
-hand-off. Unmapped addresses read 0 and ignore writes, and unused bits read 0.
-
-.. list-table:: Register map
-   :header-rows: 1
-   :widths: 8 16 10 10 56
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x00
-     - CONVENTION
-     - rw
-     - 0x0000_0200
-     - [9:0] reuse window W, legal 16 to 960. [16] provoking vertex last (0
-       first, 1 last)
-   * - 0x01
-     - STATUS
-     - ro
-     - live
-     - [0] ready (reset done and slot table cleared). [1] BIST running. [2]
-       idle
-   * - 0x02
-     - ERROR
-     - rw1c
-     - 0
-     - [0] vw unallocated. [1] vw rewrite. [2] rs range. [3] rs topology
-       change. [4] rs bad topology. [5] rs bad count. [6] BIST refused. [7] bad
-       convention write
-   * - 0x03
-     - SLOTS
-     - ro
-     - live
-     - [10:0] allocated slots. [26:16] open slots
-   * - 0x04
-     - QUEUES
-     - ro
-     - live
-     - [3:0] beats in the reference queue. [10:8] entries in the write buffer
-   * - 0x05
-     - TRIANGLES
-     - rw
-     - 0
-     - [31:0] triangles sent on the primitive port, wrapping, added one
-       cycle after the transfer. A write sets the value
-   * - 0x08
-     - BIST_CONTROL
-     - rw
-     - 0
-     - write [0] = 1 starts BIST if the block is idle. Reads [0] as running
-   * - 0x09
-     - BIST_STATUS
-     - ro
-     - 0
-     - [0] done. [1] pass (no macro failed). [2] last start refused
-   * - 0x0A
-     - BIST_FAIL
-     - ro
-     - 0
-     - [15:0] vertex macro failed, bit 2 x bank + macro (4 x bank + macro
-       at four banks). [19:16] slot-table macro failed
-
-W is judged on CONVENTION[9:0] alone. A CONVENTION write with W outside 16 to
-960 keeps the whole old value and sets ERROR[7]. A BIST_CONTROL write with bit
-0 clear does nothing, and BIST_STATUS[2] stays set until the next start that is
-taken. The block is idle (STATUS[2]) when no slot is allocated, the reference
-queue and write buffer are empty, no pair is between the walker and the output
-register, the output register is empty and the count unit has no change
-pending.
-
-The triangles of a primitive transfer at edge t are added to TRIANGLES at
-edge t + 1. A TRIANGLES write that takes effect at edge t + 1 sets the
-written value, and the triangles of the transfer at edge t are lost. A
-transfer at the edge of the write is added to the written value. A
-write-1-to-clear of an ERROR bit in the same cycle as a new error on that bit
-leaves the bit set.
+The registers are 32 bits wide, addressed by ``rp_addr`` and held in the
+``core_clk`` domain. They carry the conventions (reuse window and provoking
+vertex), the status and sticky errors, the occupancy counters, the triangle
+counter and the BIST control, status and per-macro results. Every address,
+field, reset value and access is given in the SPRAY-PA interface
+specification, section Registers, which is the BIST register map of the
+hand-off.
 
 
 Memory BIST
@@ -1121,9 +1049,9 @@ the read port, so both ports are tested. Each macro sees five reads and five
 writes per row and background, 640 of each in a run.
 
 A run is started by a register write of 1 to BIST_CONTROL[0], and only when
-the block is idle, the slot table is clear and no run is in progress. A start
-at any other time is refused. It sets ERROR[6] and BIST_STATUS[2] and changes
-nothing else. A write of 0 does nothing.
+the block is idle, the slot table is clear and no run is in progress. The
+start procedure and the outcome of a refused start are given in the SPRAY-PA
+interface specification, section Registers.
 
 The ports close one cycle after ``running`` rises, because the hold is
 registered, so a transfer can still be accepted at the first edge of the run.

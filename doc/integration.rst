@@ -1,0 +1,588 @@
+==========================
+SPRAY-PA integration notes
+==========================
+
+SPRAY-PA is the primitive assembler and post-transform vertex buffer of one
+geometry engine. It is hardened once as the flat ASAP7 block ``spray_pa`` and
+placed eight times on the chip, each time as a strip between the shader
+export crossbar on its north side and clip, cull and setup on its south side.
+The block takes shaded vertices and a reference stream on the north edge,
+hands out slots there, and sends up to two triangles a cycle on the south
+edge. Its registers and the memory BIST are reached on the west edge. The
+signals are specified in the SPRAY-PA interface specification, and this
+document gives what the chip needs to place, supply, clock, constrain and
+test the block.
+
+Every figure below is from the layout run layout-01 (commit cc694d9) and its
+whole sign-off run, unless its row or sentence names another source. The
+block is not signed off. That run failed on the static IR drop of VSS, on two
+DRC rules at the power grid's via stacks and on scan ports without a budget
+(fixed after the run), and two of the project's own checks miss (the SRAM
+clock lead and the SRAM hold margin).
+
+
+Outline
+=======
+
+The outline was fixed at RTL freeze. Its height is fixed by the geometry
+engine and is a goal of the locked sign-off limits (138.23 to 138.25 um), as
+is its area (at most 88,714 um2). The width follows from 46% utilization at
+the floorplan.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 641.736 um x 138.240 um, 88,714 um2
+     - layout-01
+   * - Core
+     - 639.576 um x 136.080 um, 1.08 um inside the die on every side
+     - layout-01
+   * - Macros
+     - 16 single-port 64x256 and 4 two-port 64x64, fixed
+     - layout-01
+   * - Cells placed
+     - 128,058 logic cells, 48.9% utilization with the macros
+     - layout-01
+   * - Routing layers
+     - signals on M2 to M7, supply mesh on M8 and M9
+     - layout-01
+
+The 16 vertex macros stand in two rows of eight along the north and south
+edges of the core, banks 0 to 3 west of a central region and banks 4 to 7
+east of it. The four slot-table macros stand at the north side of the central
+region. The LEF abstract gives the pins and the obstructions of every layer.
+
+
+Pins
+====
+
+Every signal pin is on the die boundary. The pin order files give each pin's
+name, edge, layer and position, and the table below summarizes them.
+
+.. list-table:: Signal pins by edge (layout-01)
+   :header-rows: 1
+   :widths: 10 34 10 10 36
+
+   * - Edge
+     - Signals
+     - Pins
+     - Layer
+     - Position
+   * - North
+     - ``vw_`` (268), ``core_clk``, ``core_rst_n``, ``rs_`` (75), ``sa_``
+       (12)
+     - 357
+     - M5
+     - x = 243.660 to 346.236 um, west to east in that order, 0.288 um
+       apart, ``core_clk`` at x = 320.892 um
+   * - South
+     - ``pp_``
+     - 1,547
+     - M5 and M7
+     - x = 212.940 to 428.796 um, 0.140 um apart, layers alternating
+       from M5 at the west end (774 on M5, 773 on M7)
+   * - West
+     - ``reg_clk``, ``reg_rst_n``, ``rp_`` (75), ``scan_en``, ``test_mode``,
+       ``scan_in`` (12), ``scan_out`` (12)
+     - 103
+     - M4
+     - y = 118.092 down to 20.172 um in that order, 0.960 um apart,
+       ``reg_clk`` at the top
+   * - East
+     - none
+     - 0
+     -
+     -
+
+The pin shapes are 0.024 um x 0.084 um on M5, 0.032 um x 0.070 um on M7 and
+0.084 um x 0.024 um on M4.
+
+The south pins are the order handed to setup. From west to east they hold
+``pp_valid``, ``pp_ready`` and ``pp_end_of_draw``, then triangle 0 and then
+triangle 1. Each triangle begins with its own control pins
+(``pp_tri_valid``, ``pp_winding`` and its two ``pp_provoking`` bits) and
+continues with its vertices 0, 1 and 2. Each vertex is 256 pins of eight
+FP32 fields in the order x, y, z, w and attributes 0 to 3, each field from
+bit 0 upwards.
+
+.. list-table:: South pin groups, west to east
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Positions
+     - Group
+     - Pins
+   * - 0 to 2
+     - handshake
+     - ``pp_valid``, ``pp_ready``, ``pp_end_of_draw``
+   * - 3 to 6
+     - triangle 0, control
+     - ``pp_tri_valid[0]``, ``pp_winding[0]``, ``pp_provoking[1:0]``
+   * - 7 to 774
+     - triangle 0, vertices 0 to 2
+     - ``pp_vertex[767:0]``, 32 pins a field, eight fields a vertex
+   * - 775 to 778
+     - triangle 1, control
+     - ``pp_tri_valid[1]``, ``pp_winding[1]``, ``pp_provoking[3:2]``
+   * - 779 to 1,546
+     - triangle 1, vertices 0 to 2
+     - ``pp_vertex[1535:768]``, 32 pins a field, eight fields a vertex
+
+
+Supply
+======
+
+The block has one supply net, VDD, and one ground net, VSS, with no power
+switch and no second domain. Each net has 32 pin stripes on M9, 1.6 um wide,
+20 um apart and running the whole height of the core (y = 1.071 to 137.169
+um). VDD stripes are centred at x = 8.68 + 20k um and VSS stripes at x = 6.08
++ 20k um, for k = 0 to 31. The same pins also hold seven M8 stripes of each net
+across the width. The chip's grid connects to the M9 stripes, over which
+sign-off feeds the block.
+
+.. list-table:: Supply current at full rate (layout-01, estimate)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Item
+     - Value
+     - Source
+   * - Power of the block, ``test=workload`` (1.672 triangles a cycle),
+       ``func`` at 888.9 ps, TT, extracted parasitics
+     - 166.6 mW
+     - sign-off's power check
+   * - of which the 20 macros
+     - 107.9 mW
+     - sign-off's power check
+   * - of which the cells (clock tree 8.9 mW, leakage 2.9 mW)
+     - 58.7 mW
+     - sign-off's power check
+   * - Current in VDD and out of VSS at 0.7 V
+     - 238 mA
+     - 166.6 mW / 0.7 V
+   * - Mean current of one M9 pin stripe
+     - 7.4 mA
+     - 238 mA / 32
+   * - Largest current of one grid segment, VDD and VSS
+     - 6.1 mA, 8.1 mA
+     - sign-off's IR analysis
+
+Sign-off adds the requirements' figure of each macro (1.8 mW for a 64x256
+macro and 0.7 mW for a 64x64 macro) to the power that the macro's Liberty view
+gives for the workload, so the macro power above holds both. The
+requirements' figures alone would give 31.6 mW for the macros, 90.3 mW for
+the block and 129 mA. The chip's grid should be sized for the larger figure.
+Both rest on the typical-only SRAM views and leave out glitch power, so they
+are estimates. No figure at the SS corner (0.63 V) was computed.
+
+
+IR drop
+=======
+
+The static drop was computed by sign-off at the power above, with ideal
+supplies on the block's M9 pin stripes. It is the drop inside the block only.
+
+.. list-table:: Static IR drop inside the block (layout-01, estimate)
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Net
+     - Drop
+     - Share of 3%
+     - Worst place
+   * - VDD
+     - 20.1 mV, 2.87%
+     - 96%
+     - a hold buffer at the south edge, (298.7, 1.35) um
+   * - VSS
+     - 22.3 mV, 3.18%
+     - 106%
+     - slot-table macro 3, (351.4, 111.1) um
+
+The requirements allow 3% static drop per rail. In the chip the drop of the
+chip's grid down to the block's pins adds to the drop inside the block, so
+the 3% must be shared between the two levels. At present the block takes the
+whole 3% on VDD and more than 3% on VSS, which leaves nothing for the chip's
+grid. The share that the block may take is for the chip team to set, and the
+block's own limit must then be tightened to it. The VSS drop is an open miss
+of the block.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - Pin
+     - Period
+     - Use
+   * - ``core_clk``
+     - north, M5, x = 320.892 um
+     - 888.9 ps (1.125 GHz) in ``func`` and ``mbist``, 10 ns in ``shift``
+     - every unit, the BIST and chains 0 to 10
+   * - ``reg_clk``
+     - west, M4, y = 118.092 um
+     - 5 ns (200 MHz) in ``func`` and ``mbist``, 10 ns in ``shift``
+     - the register side of the register bridge and chain 11
+
+The two clocks are asynchronous to each other, and the block needs no phase
+relation between them. Both must run while their resets are asserted. The
+block has clock gates inside, which ``scan_en`` opens, and no divided or
+generated clock.
+
+The port budgets are counted from the mean clock arrival at the block's port
+registers, not from the clock pin. The chip's clock must therefore arrive at
+the block's port registers in step with the registers of the neighbour at the
+other end of each port, which means at the block's clock pin earlier by the
+insertion delay below. A difference between the two is taken from the
+neighbour's budget.
+
+.. list-table:: Insertion delay from the clock pin (layout-01, extracted, sign-off's clocks check)
+   :header-rows: 1
+   :widths: 14 14 20 26 26
+
+   * - Clock
+     - Corner
+     - Mean at port registers
+     - Port registers from the mean
+     - All registers
+   * - ``core_clk``
+     - SS
+     - 364.5 ps
+     - within 9.3 ps (2,874 registers)
+     - 356.6 to 375.3 ps
+   * - ``core_clk``
+     - TT
+     - 284.2 ps
+     - within 9.7 ps
+     - 274.5 to 295.6 ps
+   * - ``core_clk``
+     - FF
+     - 241.0 ps
+     - within 12.2 ps
+     - 230.2 to 254.9 ps
+   * - ``reg_clk``
+     - SS
+     - 181.7 ps
+     - within 0.6 ps (76 registers)
+     - 181.2 to 182.3 ps
+   * - ``reg_clk``
+     - TT
+     - 139.0 ps
+     - within 0.6 ps
+     - 138.5 to 139.6 ps
+   * - ``reg_clk``
+     - FF
+     - 114.7 ps
+     - within 0.6 ps
+     - 114.2 to 115.4 ps
+
+The timing uses 25 ps of setup and 8 ps of hold uncertainty on both clocks
+and 5% on-chip variation on cells and wires (10% on the macros). The worst
+clock slew in the block is 24.3 ps at TT.
+
+
+Port budgets
+============
+
+A budget is the part of the cycle that lies outside the block, as the
+constraints of each mode state it. An input budget is the latest arrival of
+the data at the pin after the clock edge at the port registers, and an output
+budget is the time that the data needs outside the block before the next
+edge. Each budget applies to both directions of its port group. The minimum
+delay outside is 0 in every mode, so the block meets its own hold without
+help from the outside. The block's timing assumes a BUFx2 driver (the kit's
+``BUFx2_ASAP7_75t_R``) on every input and a load of 10 fF on every output.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 22 14 20 20 24
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``mbist``
+     - ``shift``
+   * - ``vw_``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 3 ns
+   * - ``rs_``
+     - ``core_clk``
+     - 355 ps
+     - 355 ps
+     - 3 ns
+   * - ``sa_``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 3 ns
+   * - ``pp_``
+     - ``core_clk``
+     - 320 ps
+     - 320 ps
+     - 3 ns
+   * - ``rp_``
+     - ``reg_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 3 ns
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``core_clk``
+     - 100 ps
+     - 100 ps
+     - 3 ns
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``reg_clk``
+     - 100 ps
+     - 100 ps
+     - 3 ns
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``reg_rst_n``
+     - own clock
+     - asynchronous
+     - asynchronous
+     - asynchronous
+
+The scan ports carry nothing outside ``shift``, so they get a small budget
+there. ``scan_en`` and ``test_mode`` are constants in each mode and are not
+timed as switching signals. The reset pins enter through two-flop
+synchronizers, so they have no hold check and only a bound of 888 ps on the
+wire to the first stage.
+
+
+Resets
+======
+
+Each reset pin is active low and asserted asynchronously. It passes a reset
+synchronizer of two flops and two pipeline flops in its own clock domain, so
+its clock must run while it is low. The internal reset rises four or five
+edges after the pin falls and falls four or five edges after it rises. The
+minimum lengths are derived in the SPRAY-PA specification, section Resets.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Pin
+     - Clock
+     - Minimum low time
+     - After release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 36 cycles (32.0 ns)
+     - the slot table is cleared in 64 cycles, and the functional ports open
+       65 cycles after the internal reset falls, when STATUS[0] is set
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 5 cycles (25 ns)
+     - the register port accepts a request
+
+Both minimum lengths are set by the register port handshake at a ``reg_clk``
+period of 5 ns and grow with that period. The resets may be applied alone, in
+either order or together. No port accepts a transfer while the logic behind
+it is in reset or the slot table is being cleared, and the outcome of a
+register access in flight at a reset is given in the SPRAY-PA interface
+specification, section Reset behaviour.
+
+
+Test
+====
+
+Modes
+-----
+
+.. list-table:: Test modes
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Operation
+   * - ``func``
+     - 0, 0
+     - operation at speed, both clocks at their own period
+   * - ``mbist``
+     - 0, 0
+     - a BIST run started from the register port, the BIST controller drives
+       every macro at speed on ``core_clk``
+   * - ``shift``
+     - 1, 1
+     - scan shift with both clocks at 10 ns, every macro enable held low and
+       every clock gate open
+
+``func`` and ``mbist`` have the same pin settings, and they differ only in
+who drives the macros. Capture with ``scan_en`` at 0 and ``test_mode`` at 1
+is not one of the signed-off modes (see What was not checked).
+
+Scan chains
+-----------
+
+The block has full scan with twelve chains. Chain i runs from ``scan_in[i]``
+to ``scan_out[i]``, and a chain holds flops of one clock only. Every stage
+takes the inverted output of the one before it, so a chain of odd length
+gives its input inverted at its output. The RTL ties ``scan_out`` to 0,
+because the chains are stitched in the layout, so only the netlist shifts.
+
+.. list-table:: Scan chains (layout-01)
+   :header-rows: 1
+   :widths: 28 24 20 28
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output polarity
+   * - 0, 1, 3 to 7, 9, 10
+     - ``core_clk``
+     - 990
+     - as shifted in
+   * - 2, 8
+     - ``core_clk``
+     - 991
+     - inverted
+   * - 11
+     - ``reg_clk``
+     - 81
+     - inverted
+
+The chains hold all 10,973 flops. No chain ends on the first stage of a
+synchronizer. A shift simulation of the final netlist through every chain
+(2,014 cycles, 13,195 bits compared) passed in layout-01.
+
+Memory BIST
+-----------
+
+One BIST run tests all 20 macros, both ports of each two-port macro
+included, and reports pass or fail for each macro in the BIST_FAIL register.
+The block must be idle before the start. The upstream therefore writes every
+slot it has taken, ends its draw and then holds ``sa_ready``, ``vw_valid``
+and ``rs_valid`` low, and setup takes every primitive. The start procedure, the register map
+and the outcome of a refused start are given in the SPRAY-PA interface
+specification, section Registers. A run takes 1,304 ``core_clk`` cycles, and
+the slot table clear after it 64 more, during which every functional port is
+held not ready. The testbench run ``test=bist`` measured 1,344 cycles from the
+start request on the register port to the read that shows done (layout-01).
+
+
+Views
+=====
+
+``make views`` builds the hand-off views from the routed database of the
+layout run. Each view is read back in a fresh timing session, and the
+figures of that check are entered in the table below for the run named
+there.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - View
+     - Content
+     - Corners or modes
+     - Use
+   * - GDS
+     - the layout with metal fill
+     - one
+     - chip assembly, DRC
+   * - LEF abstract
+     - outline, pins, obstructions
+     - one
+     - chip floorplan and routing
+   * - Liberty
+     - timing of the ports in ``func``
+     - SS and FF
+     - chip timing
+   * - Netlist
+     - with physical cells (taps, fill, decap) and without them
+     - one
+     - chip LVS, simulation and timing
+   * - SPEF
+     - extracted parasitics
+     - SS, TT and FF
+     - chip timing
+   * - SDC
+     - clocks, budgets, exceptions
+     - ``func``, ``mbist``, ``shift``
+     - chip timing, budgets
+
+.. list-table:: Read-back check of the views
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Check
+     - Figure
+     - Value
+     - Run
+   * - Netlist, SPEF and SDC timed afresh, ``func``, SS setup
+     - worst slack
+     -
+     -
+   * - Netlist, SPEF and SDC timed afresh, ``func``, FF hold
+     - worst slack
+     -
+     -
+   * - Netlist, SPEF and SDC timed afresh, ``mbist``, SS setup and FF hold
+     - worst slack
+     -
+     -
+   * - Netlist, SPEF and SDC timed afresh, ``shift``, SS setup and FF hold
+     - worst slack
+     -
+     -
+   * - Liberty against the netlist and SPEF, ``func``, SS and FF
+     - largest difference at a port
+     -
+     -
+   * - LEF abstract against the layout
+     - pins, outline
+     -
+     -
+   * - GDS against the layout
+     - cells, layers
+     -
+     -
+
+
+What was not checked
+====================
+
+Figures marked as estimates rest on the typical-only SRAM views, which are
+used at every corner with a 10% derate.
+
+- The SRAM path slacks, the read path into the port registers and the
+  macros' power, so also the supply current and the IR drop (estimates).
+- The static IR drop with the chip's grid, and any dynamic drop.
+- Current density and electromigration, which sign-off does not judge.
+- Power and IR drop at the SS corner. Both were computed at TT and 0.7 V.
+- Glitch power, because the activity comes from a simulation without delays.
+- DRC beyond the flow's deck, which is the only one for ASAP7. The sampled
+  windows of layout-01 show 282 markers of two rules at the power grid's via
+  stacks, which are open.
+- LVS, for which ASAP7 has no deck. Sign-off traced the metal to the pins.
+- Antenna rules, which ASAP7 does not have.
+- Scan capture (``scan_en`` at 0 with ``test_mode`` at 1), the switching of
+  ``scan_en`` between shift and capture, pattern generation and fault
+  coverage. Only shift was timed and simulated.
+- Crosstalk and noise.
+- The resets at a ``reg_clk`` period other than 5 ns.
+- A whole sign-off run on the constraints that give the scan ports their
+  budget. The early run in continuous integration passes its constraint
+  check on them.
+- The read-back of the views, until its table is filled.
+
+The open misses of layout-01 are the VSS drop above, the SRAM clock lead (30.7
+to 84.7 ps at SS against 40 to 80 ps, 6 of 24 clock pins outside) and the
+SRAM hold margin (43.1 ps worst at FF against 45 ps, 4 of 648 pin groups).
