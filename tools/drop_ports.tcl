@@ -7,18 +7,22 @@ set in [open [lindex $argv 0]]
 set text [read $in]
 close $in
 
-# port list of the module header
-if {![regexp -indices {module\s+\w+\s*\(([^;]*)\)\s*;} $text -> list]} {
-  puts stderr "no module header in [lindex $argv 0]"
+# port list of the top, the module header that names the ports; a netlist
+# with kept modules writes them before the top
+set list {}
+foreach {header ports_range} [regexp -all -indices -inline {module\s+[\w$]+\s*\(([^;]*)\)\s*;} $text] {
+  set names [regexp -all -inline {[^\s,]+} [string range $text {*}$ports_range]]
+  set kept [lmap name $names {expr {$name in $ports ? [continue] : $name}}]
+  if {[llength $kept] == [llength $names] - [llength $ports]} {
+    set list $ports_range
+    break
+  }
+}
+if {$list eq {}} {
+  puts stderr "no module header in [lindex $argv 0] names every port of $ports"
   exit 1
 }
 lassign $list first last
-set names [regexp -all -inline {[^\s,]+} [string range $text $first $last]]
-set kept [lmap name $names {expr {$name in $ports ? [continue] : $name}}]
-if {[llength $kept] != [llength $names] - [llength $ports]} {
-  puts stderr "not every port of $ports is in the header"
-  exit 1
-}
 set text [string replace $text $first $last [join $kept ", "]]
 
 # declarations

@@ -107,9 +107,7 @@ space := $(empty) $(empty)
 EQ_DIR = $(realpath $(CURDIR)/build)/flow/eqcheck
 EQ_STAGE ?= 3_3_place_gp
 EQ_SOURCES ?= $(RTL)
-# the RTL reads some arrays past their end, which the reference holds as x
-# (findings.txt); an x may then take any value in the netlist
-EQ_GOLDEN_X ?= dont_care
+EQ_GOLDEN_X ?= free
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
@@ -139,6 +137,7 @@ endif
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
+	  "threads: $(FLOW_THREADS)" \
 	  "budget_wall_s: 1500" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
