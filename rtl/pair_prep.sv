@@ -57,6 +57,7 @@ module pair_prep
   logic [5:0][3:0] miss_rank;
   logic [5:0][3:0] victim;
   logic [5:0][1:0] victim_port;
+  logic [5:0][3:0] first_victim;
   logic [5:0] lane_written;
   logic [5:0][NUM_BANKS-1:0] lane_bank;
   logic pin_now;
@@ -72,6 +73,7 @@ module pair_prep
   logic [5:0][2:0] held_first;
   logic [5:0][1:0] held_hit_port;
   logic [5:0][1:0] held_victim_port;
+  logic [5:0][1:0] first_victim_port;
 
   assign load = walker_valid & walker_ready;
   assign walker_ready = ~prep_valid | prep_leave;
@@ -143,11 +145,17 @@ module pair_prep
   end
 
   // pinned register
+  // A lane's first lane is never a later one, so the victim is chosen among lanes 0 to l.
   always_comb begin
     pin_onehot = '0;
     for (int l = 0; l < 6; l++) begin
+      first_victim[l] = victim[0];
+      for (int k = 1; k <= l; k++) begin
+        if (first_lane[l] == 3'(k))
+          first_victim[l] = victim[k];
+      end
       if (walker_pair.pin[l] && lane_used[l])
-        pin_onehot = pin_onehot | hit[l] | victim[first_lane[l]];
+        pin_onehot = pin_onehot | hit[l] | first_victim[l];
     end
     pin_now = |pin_onehot;
     pin_port = {pin_onehot[3] | pin_onehot[2], pin_onehot[3] | pin_onehot[1]};
@@ -245,12 +253,18 @@ module pair_prep
 
   // port register of each lane, formed as the pair leaves
   // the pinned index is the one this pair left behind, because no later pair has entered P
+  // A lane's first lane is never a later one, so the victim is chosen among lanes 0 to l.
   always_comb begin
     for (int l = 0; l < 6; l++) begin
+      first_victim_port[l] = held_victim_port[0];
+      for (int k = 1; k <= l; k++) begin
+        if (held_first[l] == 3'(k))
+          first_victim_port[l] = held_victim_port[k];
+      end
       if (held_pinned[l])
         prep_lane_port[l] = pinned_port;
       else if (held_miss[l])
-        prep_lane_port[l] = held_victim_port[held_first[l]];
+        prep_lane_port[l] = first_victim_port[l];
       else
         prep_lane_port[l] = held_hit_port[l];
     end

@@ -112,7 +112,7 @@ module ref_ingress
   logic [1:0] single_added;
   logic [1:0] other_added;
   logic [1:0][3:0][3:0] owed_after;
-  logic [1:0][3:0][2:0] fits_after;
+  logic [1:0][3:0][3:0] fits_after;
   logic [1:0] next_bound_limit;
   logic owed_fits;
 
@@ -256,7 +256,8 @@ module ref_ingress
   // A beat accepted at the next edge meets the latency limit when the cycles
   // ahead of it (at least one) plus its own bound stay within four. The result
   // is prepared for every bound and for both walker cases, so the late inputs
-  // only select it.
+  // only select it. The table is indexed by the bound limit itself, 1 to 3,
+  // and its entry 0 only fills the range of the index.
   always_comb begin
     for (int steps = 0; steps < 2; steps++) begin
       for (int added = 0; added < 4; added++) begin
@@ -265,9 +266,10 @@ module ref_ingress
         base = owed_q - ((steps == 1) ? {2'b00, owed_credit[1:0]} : 4'd0);
         ahead = base + 4'(added) - ((base != 4'd0) ? 4'd1 : 4'd0);
         owed_after[steps][added] = base + 4'(added);
-        fits_after[steps][added][0] = ahead <= 4'd3;
-        fits_after[steps][added][1] = ahead <= 4'd2;
-        fits_after[steps][added][2] = ahead <= 4'd1;
+        fits_after[steps][added][0] = 1'b0;
+        fits_after[steps][added][1] = ahead <= 4'd3;
+        fits_after[steps][added][2] = ahead <= 4'd2;
+        fits_after[steps][added][3] = ahead <= 4'd1;
       end
     end
   end
@@ -276,7 +278,7 @@ module ref_ingress
   assign other_added = accept ? other_bound : 2'd0;
   assign next_bound_limit = in_draw_next ? walk_bound_limit(draw_topology_next) : 2'd3;
   assign owed_next = single_pair ? owed_after[owed_credit[2]][single_added] : owed_after[owed_credit[2]][other_added];
-  assign owed_fits = single_pair ? fits_after[owed_credit[2]][single_added][next_bound_limit - 2'd1] : fits_after[owed_credit[2]][other_added][next_bound_limit - 2'd1];
+  assign owed_fits = single_pair ? fits_after[owed_credit[2]][single_added][next_bound_limit] : fits_after[owed_credit[2]][other_added][next_bound_limit];
 
   always_ff @(posedge clk) begin
     if (rst) begin

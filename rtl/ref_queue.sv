@@ -29,6 +29,8 @@ module ref_queue
 
   beat_t entry_beat_q [ARRAY];
   logic [1:0] entry_bound_q [ARRAY];
+  beat_t read_beat;
+  logic [1:0] read_bound;
   logic [1:0] read_q;
   logic [1:0] write_q;
   logic [1:0] stored_q;
@@ -83,10 +85,23 @@ module ref_queue
     .gated_clk   (head_clk)
   );
 
+  // The read pointer wraps after the last entry, so a pointer of 3 never occurs
+  // and only the entries are selected.
+  always_comb begin
+    read_beat = entry_beat_q[0];
+    read_bound = entry_bound_q[0];
+    for (int e = 1; e < ARRAY; e++) begin
+      if (read_q == 2'(e)) begin
+        read_beat = entry_beat_q[e];
+        read_bound = entry_bound_q[e];
+      end
+    end
+  end
+
   always_ff @(posedge head_clk) begin
     if (head_from_array) begin
-      head_beat_q <= entry_beat_q[read_q];
-      head_bound_q <= entry_bound_q[read_q];
+      head_beat_q <= read_beat;
+      head_bound_q <= read_bound;
     end else begin
       head_beat_q <= in_beat;
       head_bound_q <= in_bound;

@@ -118,6 +118,8 @@ module topo_walker
   logic [3:0] next_phase;
   logic [2:0] next_length;
   logic [9:0] next_pivot;
+  logic [9:0] restart_pivot;
+  logic [4:0][9:0] next_carry;
 
   // beat under walk
   logic walk_valid_q;
@@ -221,6 +223,16 @@ module topo_walker
     load_restart_finish = write_pointer_q + 5'(last_restart) + 5'd1;
   end
 
+  // lane after the last restart
+  // A restart in lane 5 leaves no lane after it in the beat, so only lanes 0 to 4 choose.
+  always_comb begin
+    restart_pivot = beat.slot[1];
+    for (int lane = 1; lane < 5; lane++) begin
+      if (lane_restart[lane])
+        restart_pivot = beat.slot[lane + 1];
+    end
+  end
+
   // run state for the next beat
   always_comb begin
     logic [2:0] tail;
@@ -235,7 +247,7 @@ module topo_walker
       next_phase = {1'b0, tail};
       next_length = tail;
       if (tail != 3'd0)
-        next_pivot = beat.slot[last_restart + 3'd1];
+        next_pivot = restart_pivot;
     end else begin
       next_phase = phase_add(run_phase_q, beat.count);
       next_length = length_add(run_length_q, beat.count);
@@ -250,6 +262,18 @@ module topo_walker
       load_view[position] = carry_q[position];
     for (int lane = 0; lane < 6; lane++)
       load_view[lane + 5] = beat.slot[lane];
+  end
+
+  // carry for the next beat
+  // The ingress clears a count above six, so a count of six is the last choice.
+  always_comb begin
+    for (int position = 0; position < 5; position++) begin
+      next_carry[position] = load_view[position + 6];
+      for (int used = 0; used < 6; used++) begin
+        if (beat.count == 3'(used))
+          next_carry[position] = load_view[used + position];
+      end
+    end
   end
 
   // pairing and the last pair of the beat
@@ -423,7 +447,11 @@ module topo_walker
               next_pair.slot[3 * t + 2] = walk_view_q[lane + 4];
             end
             TOPO_FAN: begin
-              next_pair.slot[3 * t] = (walk_run_start_q[lane] == BEFORE_BEAT) ? walk_pivot_q : walk_view_q[4'(walk_run_start_q[lane]) + 4'd5];
+              next_pair.slot[3 * t] = walk_pivot_q;
+              for (int start = 0; start <= lane; start++) begin
+                if (walk_run_start_q[lane] == 3'(start))
+                  next_pair.slot[3 * t] = walk_view_q[start + 5];
+              end
               next_pair.slot[3 * t + 1] = walk_view_q[lane + 4];
               next_pair.slot[3 * t + 2] = walk_view_q[lane + 5];
             end
@@ -544,8 +572,7 @@ module topo_walker
       run_length_q <= 3'd0;
       pivot_q <= 10'd0;
     end else if (load) begin
-      for (int position = 0; position < 5; position++)
-        carry_q[position] <= load_view[4'(beat.count) + 4'(position)];
+      carry_q <= next_carry;
       run_phase_q <= next_phase;
       run_length_q <= next_length;
       pivot_q <= next_pivot;
