@@ -13,7 +13,7 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/spray_pa/base
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SOURCES ?=
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SCRIPTS := flow/config.mk flow/south_pins.txt $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS := flow/config.mk flow/south_pins.txt $(wildcard flow/*.tcl)
 
 # the platform's list, with flops that have no scan twin or another threshold
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_75t_R DFFHQN*_75t_SL
@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish layout flow-ci flow-check flow-reports flow-picture equivalence flow-clean
+.PHONY: synth floorplan place cts route finish layout flow-ci flow-check flow-reports equivalence flow-clean
 
 # synthesis
 synth: $(NETLIST)
@@ -141,7 +141,7 @@ endif
 	  "budget_wall_s: 1500" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
-# reports after placement and the layout picture
+# reports after placement
 PLACED_STAGE ?= 3_6_place_repair_timing
 CONGESTION ?= 0
 flow-reports:
@@ -150,8 +150,3 @@ flow-reports:
 	cat $(FLOW_WORK)/placed_reports/size.rpt $(FLOW_WORK)/placed_reports/wns.rpt
 	grep "sram paths" $(FLOW_WORK)/reports.log
 
-flow-picture:
-	PICTURE_DEF=$(RESULTS)/$(PLACED_STAGE).def PICTURE_FILE=$(FLOW_WORK)/spray_pa_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(FLOW_WORK)/spray_pa_placed.png -rd target=$(FLOW_WORK)/spray_pa_placed_small.png \
-	  -r flow/picture_scale.py > $(FLOW_WORK)/picture_scale.log 2>&1 || { tail -20 $(FLOW_WORK)/picture_scale.log; exit 1; }
