@@ -14,6 +14,7 @@ SEED ?= 1
 include tools/flow.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/layout_figures.mk
 
 .PHONY: help ci lint function early model signoff
 
@@ -23,7 +24,8 @@ help:
 	@echo "make sim TEST=x  one bench run in four-state simulation (workload, topologies, latency, stalls, ...)"
 	@echo "make function    signoff's lock, design, bench and mutant checks"
 	@echo "make model       the Murphi models of the slot protocol and the count unit"
-	@echo "make synth | floorplan | place | cts | route | layout | flow-reports | flow-picture"
+	@echo "make synth | floorplan | place | cts | route | layout | flow-reports"
+	@echo "make unit-picture | density-picture | cell-growth  pictures and cell table of a routed layout"
 	@echo "make signoff     the layout from a clean build, the whole sign-off run and the own checks"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make own-checks-selftest  the same checks on their bad inputs"

@@ -8,8 +8,11 @@ derates, ideal clocks (no tree yet) and placement parasitics. Overflow is the
 share of global-route tiles over capacity, where a congestion map was made.
 From route-02 on, runs have a clock tree and routing; layout-01 also has a
 whole sign-off run, whose timing is by extracted parasitics in every mode.
-``synth-banks`` compares the two bank counts, and ``checks`` lists the
-project's own checks seen to fail on bad inputs.
+``synth-banks`` compares the two bank counts, ``checks`` lists the
+project's own checks seen to fail on bad inputs, and ``cells-layout-01``
+breaks the cell growth of layout-01 down by origin. ``spray_pa_density.png``
+shows the routed wire by layer and the global route's overflow of the last
+routed run.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,43 @@
+# pictures and cell growth table of a routed layout, drawn from the DEF and
+# netlist in build/flow or in the build folder that LAYOUT_SOURCE names
+
+LAYOUT_SOURCE ?= build/flow
+FIGURES_DIR ?= build/figures
+FIGURE_DEF = $(LAYOUT_SOURCE)/final/spray_pa.def
+FIGURE_NETLIST = $(LAYOUT_SOURCE)/final/spray_pa.v
+FIGURE_SYNTH_NETLIST = $(LAYOUT_SOURCE)/synth/spray_pa.v
+FIGURE_CONGESTION = $(LAYOUT_SOURCE)/reports/asap7/spray_pa/base/congestion.rpt
+FIGURE_LEF = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+KLAYOUT_BATCH = QT_QPA_PLATFORM=offscreen klayout -z
+
+.PHONY: unit-picture density-picture cell-growth
+
+# the targets always redraw, since the source folder can change between calls
+
+# placement by unit, for the README
+unit-picture:
+	mkdir -p $(FIGURES_DIR)
+	rm -f $(FIGURES_DIR)/spray_pa_units.png
+	$(KLAYOUT_BATCH) -rd def_file=$(FIGURE_DEF) -rd netlist=$(FIGURE_NETLIST) -rd lef="$(FIGURE_LEF)" \
+	  -rd picture=$(FIGURES_DIR)/spray_pa_units.png -r scripts/unit_picture.py > $(FIGURES_DIR)/unit_picture.log 2>&1 \
+	  || { tail -20 $(FIGURES_DIR)/unit_picture.log; exit 1; }
+	test -s $(FIGURES_DIR)/spray_pa_units.png
+	cat $(FIGURES_DIR)/unit_picture.log
+
+# routed wire by layer and the last global route's overflow
+density-picture:
+	mkdir -p $(FIGURES_DIR)
+	rm -f $(FIGURES_DIR)/spray_pa_density.png
+	$(KLAYOUT_BATCH) -rd def_file=$(FIGURE_DEF) -rd congestion=$(FIGURE_CONGESTION) -rd lef="$(FIGURE_LEF)" \
+	  -rd picture=$(FIGURES_DIR)/spray_pa_density.png -r scripts/density_picture.py > $(FIGURES_DIR)/density_picture.log 2>&1 \
+	  || { tail -20 $(FIGURES_DIR)/density_picture.log; exit 1; }
+	test -s $(FIGURES_DIR)/spray_pa_density.png
+	cat $(FIGURES_DIR)/density_picture.log
+
+# cells that the layout added to the synthesized netlist, by origin
+cell-growth:
+	mkdir -p $(FIGURES_DIR)
+	python3 scripts/cell_growth.py --synth $(FIGURE_SYNTH_NETLIST) --netlist $(FIGURE_NETLIST) --def $(FIGURE_DEF) \
+	  --lef $(FIGURE_LEF) > $(FIGURES_DIR)/cell_growth.txt || { rm -f $(FIGURES_DIR)/cell_growth.txt; exit 1; }
+	cat $(FIGURES_DIR)/cell_growth.txt
