@@ -13,10 +13,11 @@ SEED ?= 1
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/views.mk
 include mk/checks.mk
 include mk/layout_figures.mk
 
-.PHONY: help ci lint function early model signoff
+.PHONY: help ci lint function early model signoff pin-orders
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -26,6 +27,10 @@ help:
 	@echo "make model       the Murphi models of the slot protocol and the count unit"
 	@echo "make synth | floorplan | place | cts | route | layout | flow-reports"
 	@echo "make unit-picture | density-picture | cell-growth  pictures and cell table of a routed layout"
+	@echo "make views       the hand-off views of the final layout in build/views (VIEWS_SOURCE=flow folder)"
+	@echo "make views-check the views read back in the timer, against sign-off's slack"
+	@echo "make views-check-selftest  the read-back on an SDC with an unknown port"
+	@echo "make pin-orders  doc/pins/ from the final DEF"
 	@echo "make signoff     the layout from a clean build, the whole sign-off run and the own checks"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make own-checks-selftest  the same checks on their bad inputs"
@@ -43,6 +48,11 @@ function:
 
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run $(CONFIG) -j $(JOBS) --early $(RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# pin orders handed to integration, from the placed pins of the final DEF
+PIN_ORDER_DEF ?= $(FINAL)/spray_pa.def
+pin-orders:
+	tclsh scripts/pin_orders.tcl $(PIN_ORDER_DEF) doc/pins
 
 # the whole sign-off: layout from a clean build to GDS, every check of the
 # sign-off command in every mode and corner, then the project's own checks

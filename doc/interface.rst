@@ -1005,6 +1005,14 @@ handed to setup. It is generated, with the layer of each pin, by
 ``flow/south_pin_order.tcl`` into ``flow/south_pins.txt``, and the pin
 placement of the layout reads that file.
 
+The pins as placed in the final layout are listed in ``doc/pins/north.txt``,
+``doc/pins/south.txt`` and ``doc/pins/west.txt``, one pin a line with its
+edge, layer and centre in um. North and south run west to east and the west
+edge runs north to south. ``make pin-orders`` writes them from the final DEF
+with ``scripts/pin_orders.tcl``. Each 32-bit field of a vertex (position x,
+y, z and w, then attributes 0 to 3) spans about 4.4 um of the south edge, a
+vertex about 35.6 um and a triangle about 107 um.
+
 .. list-table:: South pin order, west to east
    :header-rows: 1
    :widths: 12 48 40
