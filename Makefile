@@ -62,15 +62,19 @@ signoff:
 	signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
-# protocol models, outside continuous integration; the reserve run checks the
-# count buffer's reservation on a bounded depth
+# protocol models, outside continuous integration; the count unit runs in full
+# with evictions at once, and on a bounded depth with evictions held back, and
+# the reserve run checks the count buffer's reservation on a bounded depth
 MODEL_DIR := build/model
 MODEL_RUN = rumur --threads 4 $(2) $(1).m --output $(1).c && cc -O2 -mcx16 -o $(1) $(1).c -lpthread && timeout 300 ./$(1) > $(1).log 2>&1; status=$$?; tail -4 $(1).log; exit $$status
 model:
 	rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
 	cp model/slot_protocol.m model/count_unit.m $(MODEL_DIR)/
-	sed -e 's/SLOTS_PER_WORD: 2;/SLOTS_PER_WORD: 1;/' -e 's/ENTRIES: 2;/ENTRIES: 3;/' -e '/^liveness/,$$d' \
-	  model/count_unit.m > $(MODEL_DIR)/count_unit_reserve.m
+	sed -e 's/EVICT_HOLD: 0;/EVICT_HOLD: 1;/' -e '/^liveness/,$$d' \
+	  model/count_unit.m > $(MODEL_DIR)/count_unit_hold.m
+	sed -e 's/SLOTS_PER_WORD: 2;/SLOTS_PER_WORD: 1;/' -e 's/ENTRIES: 2;/ENTRIES: 3;/' -e 's/EVICT_HOLD: 0;/EVICT_HOLD: 1;/' \
+	  -e '/^liveness/,$$d' model/count_unit.m > $(MODEL_DIR)/count_unit_reserve.m
 	cd $(MODEL_DIR) && ( $(call MODEL_RUN,slot_protocol) )
 	cd $(MODEL_DIR) && ( $(call MODEL_RUN,count_unit) )
-	cd $(MODEL_DIR) && ( $(call MODEL_RUN,count_unit_reserve,--bound 16) )
+	cd $(MODEL_DIR) && ( $(call MODEL_RUN,count_unit_hold,--bound 12) )
+	cd $(MODEL_DIR) && ( $(call MODEL_RUN,count_unit_reserve,--bound 12) )

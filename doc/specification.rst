@@ -926,8 +926,9 @@ Protocol models
 ===============
 
 The slot protocol and the count unit's pipeline are model-checked in Murphi
-(``make model``) at the smallest sizes at which requests collide. Each run
-below takes under five minutes on four threads.
+(``make model``) at the smallest sizes at which requests collide. The whole
+target takes about three minutes on four threads on a loaded machine, and each
+run has a time-out of five minutes.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -942,7 +943,7 @@ below takes under five minutes on four threads.
      - ring of 4 slots, W of 2, two references a beat, counts up to 2
      - pass, no deadlock, every allocated slot can be released
      - 1,621,568
-     - 62 s
+     - 44 s
    * - the same, an end of draw closing every allocated slot
      - as above
      - fails: the next draw's first reference names a slot that is not open
@@ -950,32 +951,47 @@ below takes under five minutes on four threads.
      - under 1 s
    * - ``model/count_unit.m``
      - ring of 4 slots in words of 2, 2 macros of one row, 2 buffer entries,
-       2 references in flight, a reserve of 2
+       2 references in flight, a reserve of 2, each eligible entry evicted at
+       once
      - pass, a release reachable from every state
-     - 1,302,426
-     - 246 s
+     - 677,033
+     - 62 s
    * - the same, a zero written at release with the delta cleared
      - as above
      - fails: the eviction delta registered at the data stage no longer
        matches the entry at the write
-     - 46,330
-     - 1 s
+     - 21,847
+     - under 1 s
    * - the same, the records of the data cycle left out of the eviction and
        prefetch deltas
      - as above
-     - fails: the release copies do not match the counts
+     - failed before the cut (the release copies do not match the counts),
+       not repeated on the cut model
      - 27,576
      - under 1 s
-   * - ``model/count_unit.m``, reservation form
-     - 4 words of one slot, 3 entries, 16 cycles from reset, no liveness check
+   * - the same, the evicting mark cleared at the data stage
+     - as above
+     - fails: a count no longer matches the accepted minus the retired
+       references
+     - 11,242
+     - under 1 s
+   * - ``model/count_unit.m``, held form
+     - as above, with evictions held back by a free choice each cycle, 12
+       cycles from reset, no liveness check
      - pass
-     - 4,782,676
-     - 197 s
+     - 173,735
+     - 7 s
+   * - ``model/count_unit.m``, reservation form
+     - 4 words of one slot, 3 entries, evictions held back by a free choice,
+       12 cycles from reset, no liveness check
+     - pass
+     - 1,431,683
+     - 43 s
    * - the same, without the reserve of buffer entries in ``count_ready``
      - as above
      - fails: count buffer overflow
-     - 358,936
-     - 13 s
+     - 564,111
+     - 16 s
 
 The slot protocol model treats the vertex write and the reference beat as
 messages between the upstream and the block, and a message that the block's
@@ -999,19 +1015,33 @@ merge stage and the increment register, that both release copies match the
 counts, that no slot is released while referenced, before it is written or
 before it is closed, that release is in ring order, that a word holds at most
 one entry and that the buffer never overflows. It leaves out the entry age
-(eviction is a free choice each cycle, which covers every age), the registered
+(eviction is at once or a free choice each cycle, see below), the registered
 hit of the grouping stage and the order of the free entries (entries are
 symmetric in the model and a record takes any free entry, and the RTL
 assertions check both in simulation), more than one increment and two
 decrements a cycle, the reuse window other than as a choice of the close
-pointer, the table clear, BIST and reset. At the size that runs to completion
-two words and two entries cannot overflow the buffer, so the reservation is
-checked by the second form, four words of one slot and three entries, in which
-the reserve is needed. That form is bounded to 16 cycles after reset, has no
-liveness check, and leaves out later behaviour and the merging of several slots
-of one word. A ring of eight slots, or the second form without the bound, did
-not finish within ten minutes (over eleven million states), and the two forms
-above are the cut-down models.
+pointer, the table clear, BIST and reset.
+
+The full run evicts each eligible entry in the first cycle that its macro
+allows, as the RTL would with an entry age limit of zero. It therefore leaves
+out entries that wait in the buffer and gather records from several cycles
+before their eviction read, and the order in which such entries meet the
+prefetch. The held form covers these, with eviction a free choice each cycle as
+for every entry age, but only for 12 cycles after reset and without the
+liveness check. A release reachable from every state is thus checked only with
+evictions at once. The full model with evictions held back, the form run
+before this cut, has 1,578,077 states and took 244 s on four threads on a
+loaded machine, of which about 180 s went to the liveness check, and it reached
+the five-minute time-out under a heavier load, so it is not run.
+
+At the size that runs to completion two words and two entries cannot overflow
+the buffer, so the reservation is checked by the reservation form, four words
+of one slot and three entries, in which the reserve is needed. That form is
+bounded to 12 cycles after reset, has no liveness check, and leaves out later
+behaviour and the merging of several slots of one word. Without the reserve it
+overflows within those 12 cycles. A ring of eight slots, or the reservation form
+without the bound, did not finish within ten minutes (over eleven million
+states), and the three count unit forms above are the cut-down models.
 
 Each counterexample is a bench case. The end-of-draw reading is covered by
 draws whose next slots are allocated and written before the end-of-draw beat

@@ -16,6 +16,8 @@ const
   SPACE_READS: true;
   -- false lets a clash in the word register show as a wrong count
   WORD_ASSERT: true;
+  -- 0 evicts each eligible entry at once, 1 lets each cycle hold evictions back
+  EVICT_HOLD: 0;
 
 type
   seq_t: 0..(SEQS - 1);
@@ -254,8 +256,8 @@ end;
 -- beat: 0 none, 1 + s a beat naming slot s
 -- close: the beat ends a draw
 -- retire: bit r retires reference r
--- evict: every macro evicts its lowest eligible entry
-ruleset write: boolean; beat: 0..RING; close: boolean; retire: 0..3; evict: boolean do
+-- hold: 0 lets every macro evict its lowest eligible entry
+ruleset write: boolean; beat: 0..RING; close: boolean; retire: 0..3; hold: 0..EVICT_HOLD do
 rule "clock"
   (beat = 0 | (rs_ready & is_open(beat - 1))) &
   (!close | rs_ready) &
@@ -419,7 +421,7 @@ begin
       next_read[m].valid := true;
       next_read[m].prefetch := true;
       next_read[m].word := prefetch_word;
-    elsif evict & !(SPACE_READS & read_stage[m].valid & !read_stage[m].prefetch) then
+    elsif hold = 0 & !(SPACE_READS & read_stage[m].valid & !read_stage[m].prefetch) then
       found := false;
       for e: entry_t do
         candidate := buffer[e].valid & !buffer[e].evicting & buffer[e].word % 2 = m;

@@ -9,10 +9,10 @@ share of global-route tiles over capacity, where a congestion map was made.
 From route-02 on, runs have a clock tree and routing; layout-01 also has a
 whole sign-off run, whose timing is by extracted parasitics in every mode.
 ``synth-banks`` compares the two bank counts, ``checks`` lists the
-project's own checks seen to fail on bad inputs, and ``cells-layout-01``
-breaks the cell growth of layout-01 down by origin. ``spray_pa_density.png``
-shows the routed wire by layer and the global route's overflow of the last
-routed run.
+project's own checks seen to fail on bad inputs, ``mutants-01`` analyses
+the survivors of the mutant check, and ``cells-layout-01`` breaks the cell
+growth of layout-01 down by origin. ``spray_pa_density.png`` shows the routed
+wire by layer and the global route's overflow of the last routed run.
 
 .. list-table::
    :header-rows: 1

@@ -2068,6 +2068,29 @@ module spray_pa_tb;
     send_lanes(TOPO_LIST, lanes, 1);
     wait_quiet();
 
+    // second triangles with their new vertex in each lane
+    // A list pair reads a vertex in lanes 3 to 5 only when its second triangle brings
+    // one new slot, and meshes put it in lane 5. Pairs start five pool places apart
+    // and name four vertices each, so no vertex is in a port register and the new
+    // slot takes every value of its low three bits in each lane.
+    warm_pool(TOPO_LIST, 120);
+    for (int pair = 0; pair < 24; pair++) begin
+      int first;
+      int fresh;
+      first = 5 * pair;
+      fresh = first + 3;
+      lanes = '{first, first + 1, first + 2};
+      case (pair / 8)
+        0: lanes = {lanes, fresh, first + 2, first};
+        1: lanes = {lanes, first + 2, fresh, first};
+        default: lanes = {lanes, first + 2, first, fresh};
+      endcase
+      send_lanes(TOPO_LIST, lanes, 0);
+    end
+    lanes.delete();
+    send_lanes(TOPO_LIST, lanes, 1);
+    wait_quiet();
+
     // strips and a fan through one or two banks
     warm_pool(TOPO_STRIP, 60);
     vertices = '{-1};
