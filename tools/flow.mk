@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish layout flow-ci flow-check flow-reports equivalence flow-clean
+.PHONY: synth floorplan place cts route eco finish layout flow-ci flow-check flow-reports equivalence flow-clean
 
 # synthesis
 synth: $(NETLIST)
@@ -59,11 +59,20 @@ cts: place
 
 route: cts
 	$(ORFS) route
+
+# repair of what routing leaves, on the routed database; its result becomes
+# the routed design that the last stage reads
+eco: route
+	if [ ! $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }; \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	fi
+	grep FLW-006 $(FLOW_LOGS)/5_4_eco.log
 	$(call write_def,5_route)
 
 # the last stage writes the DEF, netlist and GDS that sign-off reads
 FINAL := $(FLOW_WORK)/final
-finish: route
+finish: eco
 	$(ORFS) finish
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/spray_pa.def
