@@ -58,3 +58,4 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report_pre.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl

@@ -16,7 +16,7 @@ CHECKS = [
     ("slvt_share", "{python} {folder}/slvt_share.py {def}"),
     ("utilization", "{python} {folder}/utilization.py {def} --config flow/config.mk"),
     ("sram_paths", "tclsh {folder}/sram_paths.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/sram_paths -jobs {threads}"),
-    ("clock_insertion", "tclsh {folder}/clock_insertion.tcl -def {def} -out {work}/clock_insertion"),
+    ("clock_insertion", "tclsh {folder}/clock_insertion.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/clock_insertion"),
     ("reset_unknown", "make --no-print-directory reset-unknown RESET_UNKNOWN_DIR={work}/reset_unknown"),
     ("reset_unknown_netlist", "make --no-print-directory reset-unknown RESET_UNKNOWN_DIR={work}/reset_unknown NETLIST={netlist}"),
 ]

@@ -1,0 +1,88 @@
+# the specification's SRAM slack and lead, in ps
+set ::sram_slack 45
+set ::sram_lead_range {40 80}
+
+proc ::macro_clock_pins {} {
+  get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "lib_pin_name =~ *clk"
+}
+
+# hold target of the SRAM inputs
+# repair aims at HOLD_SLACK_MARGIN everywhere; the macro clock pins get the
+# SRAM slack on top of the clocks' 8 ps of hold uncertainty, so that repair
+# pads the SRAM inputs alone that much further
+proc ::sram_hold_target {} {
+  set_clock_uncertainty -hold [expr {8 + $::sram_slack}] [::macro_clock_pins]
+}
+
+# worst hold slack at the SRAM inputs, against the sign-off uncertainty
+proc ::sram_hold_worst {} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e29} {
+      set worst [expr {min($worst, $slack + $::sram_slack)}]
+    }
+  }
+  return $worst
+}
+
+# the macro leaf nets and buffers stay as the tree builder left them during
+# later repairs; detailed routing gets them back free
+proc ::hold_macro_clock_leaves {hold} {
+  foreach pin [::macro_clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {$hold} {
+      set_dont_touch $net
+      set_dont_touch $driver
+    } else {
+      unset_dont_touch $net
+      unset_dont_touch $driver
+    }
+  }
+}
+
+# latency of the core_clk edge at a pin, midway between early and late
+proc ::clock_arrival_at {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# lead of each macro clock pin over the registers that drive the macro;
+# returns the range of each scene
+proc ::macro_clock_lead {} {
+  set ranges {}
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set low 1e9
+    set high -1e9
+    foreach cell [get_cells -filter "ref_name =~ fake*"] {
+      set total 0.0
+      set count 0
+      foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] {
+        if {![get_property $start is_register_clock]} continue
+        set latency [::clock_arrival_at $start $scene]
+        if {$latency ne ""} {
+          set total [expr {$total + $latency}]
+          incr count
+        }
+      }
+      foreach pin [get_pins -of_objects $cell -filter "lib_pin_name =~ *clk"] {
+        set clock [::clock_arrival_at $pin $scene]
+        if {!$count || $clock eq ""} {
+          utl::error FLW 22 "no latency for [get_full_name $pin] or its launch registers"
+        }
+        set lead [expr {$total / $count - $clock}]
+        set low [expr {min($low, $lead)}]
+        set high [expr {max($high, $lead)}]
+        puts [format "macro clock lead %-6s %-48s %6.1f ps" $scene [get_full_name $pin] $lead]
+      }
+    }
+    utl::info FLW 23 [format "macro clock lead at %s: %.1f to %.1f ps" $scene $low $high]
+    dict set ranges $scene [list $low $high]
+  }
+  return $ranges
+}
