@@ -16,6 +16,7 @@ include tools/sim.mk
 include tools/views.mk
 include mk/checks.mk
 include mk/layout_figures.mk
+include mk/drc.mk
 
 .PHONY: help ci lint function early model signoff pin-orders
 
@@ -32,6 +33,7 @@ help:
 	@echo "make views-check-selftest  the read-back on an SDC with an unknown port"
 	@echo "make pin-orders  doc/pins/ from the final DEF"
 	@echo "make signoff     the layout from a clean build, the whole sign-off run and the own checks"
+	@echo "make layout-drc  the flow's rule deck over the whole final GDS"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make own-checks-selftest  the same checks on their bad inputs"
 
@@ -55,11 +57,15 @@ pin-orders:
 	tclsh scripts/pin_orders.tcl $(PIN_ORDER_DEF) doc/pins
 
 # the whole sign-off: layout from a clean build to GDS, every check of the
-# sign-off command in every mode and corner, then the project's own checks
+# sign-off command in every mode and corner with the flow's rule deck over the
+# whole GDS beside it, then the project's own checks
 signoff:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) layout
-	signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full; status=$$?; \
+	mkdir -p build
+	$(MAKE) layout-drc > build/layout-drc.log 2>&1 & drc=$$!; \
+	  signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  wait $$drc || status=1; tail -40 build/layout-drc.log; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 # protocol models, outside continuous integration; the count unit runs in full

@@ -1596,8 +1596,11 @@ Power uses the M1 and M2 rails of the cell rows, M5 straps and a mesh on M8
 and M9 that carries the block's supply pins. The M5 straps are 10.8 um apart
 over the cells, 5.4 um apart over the vertex macros and 2.7 um apart over the
 slot-table macros, where they take the macros' M4 supply pins up to the mesh.
-The mesh straps are 1.6 um wide at a pitch of 20 um. M6 over the macros is
-kept for signals, and signals route on M2 to M7.
+The mesh straps are 1.6 um wide, at a pitch of 10 um on M8 and 20 um on M9,
+so that M8 straps cross each slot-table macro at least twice on either rail.
+Each M5 strap joins the M8 straps above it through stacked vias of at most
+eight cuts, whose M6 and M7 pads stay within the largest M6 width of 0.64 um.
+M6 over the macros is kept for signals, and signals route on M2 to M7.
 Static IR drop must stay within 3% per rail, which is 18.9 mV at 0.63 V, from
 the block's supply pins to each cell and macro. The chip's own grid drop down
 to those pins adds to it and is budgeted at the chip level.
