@@ -11,8 +11,10 @@ whole sign-off run, whose timing is by extracted parasitics in every mode.
 ``synth-banks`` compares the two bank counts, ``checks`` lists the
 project's own checks seen to fail on bad inputs, ``mutants-01`` analyses
 the survivors of the mutant check, and ``cells-layout-01`` breaks the cell
-growth of layout-01 down by origin. ``spray_pa_density.png`` shows the routed
-wire by layer and the global route's overflow of the last routed run.
+growth of layout-01 down by origin. ``synth-reads`` records the RTL change
+that keeps every array read in range, and ``views-01`` the hand-off views of
+layout-03 and their read-back. ``spray_pa_density.png`` shows the routed
+wire by layer and the global route's overflow of layout-03, the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,47 @@ wire by layer and the global route's overflow of the last routed run.
      - 2.8% of die
      - 0 (router)
      - 48.9% utilized
+   * - `timing-01 <timing-01.rst>`_
+     - a59f335 with the SRAM hold target
+     - GDS, slack check
+     - not recorded
+     - 10,973
+     - +35.5 (sign-off, SS func)
+     - 0
+     - +9.0 (sign-off, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `pdn-01 <pdn-01.rst>`_
+     - a59f335 with M8 every 10 um
+     - GDS, ir check
+     - not recorded
+     - 10,973
+     - +13.8 (global route)
+     - 0
+     - not run
+     - 2.5% of die
+     - 0 (router)
+     - not recorded
+   * - `layout-02 <layout-02.rst>`_
+     - 6650b64
+     - GDS, rtl and slack checks
+     - not recorded
+     - 10,970
+     - met (sign-off, 54 items)
+     - 0
+     - met (sign-off)
+     - 3.6% of die
+     - 0 (router)
+     - not recorded
+   * - `layout-03 <layout-03.rst>`_
+     - 3673c83
+     - GDS, whole sign-off PASS
+     - 129,608 logic cells
+     - 10,970
+     - +26.5 (sign-off, SS func)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 2.7% of die
+     - 0 (router), 0 (sign-off sample)
+     - 49.4% utilized
