@@ -10,9 +10,10 @@ made after the review, because a synthesis, placement or scan check showed
 the failing case, and V1 to V4 come from the review of those changes.
 
 A test is a testbench run (``test=NAME``) and a run is a record in runs/.
-The state is that of run layout-01 (commit cc694d9), whose sign-off passed
-every testbench run on the RTL and on the final netlist. Closed means that the
-covering test or run passes there.
+The state is that of run layout-03 (commit 3673c83) and its whole sign-off
+run signoff-02, which signed the block off and passed every testbench run on
+the RTL and on the final netlist. Closed means that the covering test or run
+passes there.
 
 .. list-table::
    :header-rows: 1
@@ -98,22 +99,22 @@ covering test or run passes there.
      - serious
      - No pipeline registers in the bank channels, a broadcast write bus, an
        eight-beat queue and the skid at the port registers.
-     - layout-01
-     - closed, 991 longest chain
+     - layout-03
+     - closed, 990 longest chain
    * - DR11
      - A command register beside a macro left 6 ps of hold at FF instead of
        45.
      - serious
      - Command registers are central, the macro clock leads by 40 to 80 ps and
        delay cells fill the rest.
-     - layout-01
-     - open, 43.1 ps and 31 to 85 ps lead
+     - layout-03
+     - closed, 51.8 ps and 43 to 65 ps lead
    * - DR12
      - The crossbar stage from bank 0 needed about 790 ps instead of 450.
      - moderate
      - No capture at the banks. The read runs into central port registers and
        placement holds its margin.
-     - place-04, layout-01
+     - place-04, layout-03
      - closed
    * - R2-1
      - A pinned pivot's slot was released and rewritten, and its tag still
@@ -159,7 +160,7 @@ covering test or run passes there.
      - serious
      - Macro enables stay low four cycles around a select change, and the
        select is a four-cycle multicycle in ``func``.
-     - ``test=bist``, layout-01
+     - ``test=bist``, layout-03
      - closed
    * - C1
      - The count unit's occupancy and eviction sum missed the clock by 668 ps
@@ -194,21 +195,21 @@ covering test or run passes there.
      - serious
      - The reference queue is cut to four beats, which ``rs_ready`` never
        exceeds.
-     - place-03, layout-01
-     - closed, 991 longest chain
+     - place-03, layout-03
+     - closed, 990 longest chain
    * - V1
      - The slot-table write data, added in the write cycle, missed the 45 ps
        margin once the macro clock leads.
      - serious
      - The sum is registered and written three cycles after the read.
-     - ``test=random``, layout-01
-     - open, 43.1 ps hold at FF
+     - ``test=random``, layout-03
+     - closed, 51.8 ps hold at FF
    * - V2
      - A capture stage of 2,048 flops for the read path no longer fits the
        chains.
      - moderate
      - The fallback is dropped, and placement holds the read path's margin.
-     - layout-01
+     - layout-03
      - closed
    * - V3
      - C1 cited the count unit model for two mechanisms that the model leaves
@@ -226,8 +227,9 @@ covering test or run passes there.
      - ``test=resets``
      - closed
 
-DR11 and V1 stay open on the routed layout. Six of the 24 macro clock pins
-lead their registers by 31 to 85 ps against 40 to 80 ps, and four SRAM input
-groups have 43.1 to 44.6 ps of hold at FF against 45 ps, the worst on the
-write data of slot-table macro 1. Setup at SS meets the 45 ps margin on every
-SRAM path, which closes DR12 and V2.
+DR11 and V1 are closed on the routed layout of layout-03. All 24 macro clock
+pins lead their registers by 43.2 to 64.8 ps at SS, within 40 to 80 ps, and
+every one of the 648 SRAM pin groups keeps the 45 ps margin. The worst hold is
+51.8 ps at FF on the address of a macro of vertex bank 0, and the worst setup
+is 65.9 ps at SS on the write data of a macro of vertex bank 6, which closes
+DR12 and V2.

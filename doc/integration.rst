@@ -13,12 +13,15 @@ signals are specified in the SPRAY-PA interface specification, and this
 document gives what the chip needs to place, supply, clock, constrain and
 test the block.
 
-Every figure below is from the layout run layout-01 (commit cc694d9) and its
-whole sign-off run, unless its row or sentence names another source. The
-block is not signed off. That run failed on the static IR drop of VSS, on two
-DRC rules at the power grid's via stacks and on scan ports without a budget
-(fixed after the run), and two of the project's own checks miss (the SRAM
-clock lead and the SRAM hold margin).
+Every figure below is from the layout run layout-03 (commit 3673c83) and its
+whole sign-off run signoff-02, unless its row or sentence names another
+source. The block is signed off by that run, which passed 28 checks and found
+six not applicable to the block (frozen, antenna, rebuilt, levels, faults and
+record). The misses of layout-01 are closed in layout-03. These were the
+static IR drop of VSS, two DRC rules at the power grid's via stacks, the scan
+ports without a budget, the SRAM clock lead and the SRAM hold margin. The
+flow's own DRC deck has not yet been run to its end over the whole die (see
+What was not checked).
 
 
 Outline
@@ -38,19 +41,26 @@ the floorplan.
      - Source
    * - Die
      - 641.736 um x 138.240 um, 88,714 um2
-     - layout-01
+     - layout-03
    * - Core
      - 639.576 um x 136.080 um, 1.08 um inside the die on every side
-     - layout-01
+     - layout-03
    * - Macros
      - 16 single-port 64x256 and 4 two-port 64x64, fixed
-     - layout-01
+     - layout-03
+   * - Cells after synthesis
+     - 95,771 cells with the macros (95,751 without them), 10,970 registers
+     - layout-03, signoff-02
    * - Cells placed
-     - 128,058 logic cells, 48.9% utilization with the macros
-     - layout-01
+     - 129,608 logic cells, 49.4% utilization with the macros
+     - layout-03
+   * - Threshold voltage
+     - 18.5% of the logic cells SLVT (14.3% of their area), the rest LVT
+       and RVT
+     - layout-03
    * - Routing layers
      - signals on M2 to M7, supply mesh on M8 and M9
-     - layout-01
+     - layout-03
 
 The 16 vertex macros stand in two rows of eight along the north and south
 edges of the core, banks 0 to 3 west of a central region and banks 4 to 7
@@ -64,7 +74,7 @@ Pins
 Every signal pin is on the die boundary. The pin order files give each pin's
 name, edge, layer and position, and the table below summarizes them.
 
-.. list-table:: Signal pins by edge (layout-01)
+.. list-table:: Signal pins by edge (layout-03)
    :header-rows: 1
    :widths: 10 34 10 10 36
 
@@ -141,11 +151,13 @@ The block has one supply net, VDD, and one ground net, VSS, with no power
 switch and no second domain. Each net has 32 pin stripes on M9, 1.6 um wide,
 20 um apart and running the whole height of the core (y = 1.071 to 137.169
 um). VDD stripes are centred at x = 8.68 + 20k um and VSS stripes at x = 6.08
-+ 20k um, for k = 0 to 31. The same pins also hold seven M8 stripes of each net
-across the width. The chip's grid connects to the M9 stripes, over which
-sign-off feeds the block.
++ 20k um, for k = 0 to 31. The same pins also hold 14 M8 stripes of each net
+across the width of the core, 1.6 um wide and 10 um apart. VDD stripes are
+centred at y = 5.68 + 10k um and VSS stripes at y = 3.08 + 10k um, for k = 0
+to 13. The chip's grid connects to the M9 stripes, over which sign-off feeds
+the block.
 
-.. list-table:: Supply current at full rate (layout-01, estimate)
+.. list-table:: Supply current at full rate (layout-03, estimate)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -154,29 +166,29 @@ sign-off feeds the block.
      - Source
    * - Power of the block, ``test=workload`` (1.672 triangles a cycle),
        ``func`` at 888.9 ps, TT, extracted parasitics
-     - 166.6 mW
+     - 167.9 mW
      - sign-off's power check
    * - of which the 20 macros
      - 107.9 mW
      - sign-off's power check
-   * - of which the cells (clock tree 8.9 mW, leakage 2.9 mW)
-     - 58.7 mW
+   * - of which the cells (clock tree 9.1 mW, leakage 3.0 mW)
+     - 60.0 mW
      - sign-off's power check
    * - Current in VDD and out of VSS at 0.7 V
-     - 238 mA
-     - 166.6 mW / 0.7 V
+     - 240 mA
+     - 167.9 mW / 0.7 V
    * - Mean current of one M9 pin stripe
-     - 7.4 mA
-     - 238 mA / 32
+     - 7.5 mA
+     - 240 mA / 32
    * - Largest current of one grid segment, VDD and VSS
-     - 6.1 mA, 8.1 mA
+     - 2.5 mA, 2.7 mA, both on M8
      - sign-off's IR analysis
 
 Sign-off adds the requirements' figure of each macro (1.8 mW for a 64x256
 macro and 0.7 mW for a 64x64 macro) to the power that the macro's Liberty view
 gives for the workload, so the macro power above holds both. The
-requirements' figures alone would give 31.6 mW for the macros, 90.3 mW for
-the block and 129 mA. The chip's grid should be sized for the larger figure.
+requirements' figures alone would give 31.6 mW for the macros, 91.6 mW for
+the block and 131 mA. The chip's grid should be sized for the larger figure.
 Both rest on the typical-only SRAM views and leave out glitch power, so they
 are estimates. No figure at the SS corner (0.63 V) was computed.
 
@@ -187,7 +199,7 @@ IR drop
 The static drop was computed by sign-off at the power above, with ideal
 supplies on the block's M9 pin stripes. It is the drop inside the block only.
 
-.. list-table:: Static IR drop inside the block (layout-01, estimate)
+.. list-table:: Static IR drop inside the block (layout-03, estimate)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -196,21 +208,21 @@ supplies on the block's M9 pin stripes. It is the drop inside the block only.
      - Share of 3%
      - Worst place
    * - VDD
-     - 20.1 mV, 2.87%
-     - 96%
-     - a hold buffer at the south edge, (298.7, 1.35) um
+     - 14.8 mV, 2.11%
+     - 70%
+     - a leaf buffer of the ``core_clk`` tree, (283.7, 122.3) um
    * - VSS
-     - 22.3 mV, 3.18%
-     - 106%
-     - slot-table macro 3, (351.4, 111.1) um
+     - 11.8 mV, 1.69%
+     - 56%
+     - a leaf buffer of the ``core_clk`` tree, (324.6, 122.6) um
 
 The requirements allow 3% static drop per rail. In the chip the drop of the
 chip's grid down to the block's pins adds to the drop inside the block, so
-the 3% must be shared between the two levels. At present the block takes the
-whole 3% on VDD and more than 3% on VSS, which leaves nothing for the chip's
-grid. The share that the block may take is for the chip team to set, and the
-block's own limit must then be tightened to it. The VSS drop is an open miss
-of the block.
+the 3% is shared between the two levels. The block takes 2.11% on VDD and
+1.69% on VSS at 0.7 V, which leaves 0.89% (6.2 mV) on VDD and 1.31% (9.2 mV)
+on VSS to the chip's grid. VDD sets the chip's share. The share that the block
+may take is for the chip team to set, and the block's own limit must then be
+tightened to it.
 
 
 Clocks
@@ -245,7 +257,7 @@ other end of each port, which means at the block's clock pin earlier by the
 insertion delay below. A difference between the two is taken from the
 neighbour's budget.
 
-.. list-table:: Insertion delay from the clock pin (layout-01, extracted, sign-off's clocks check)
+.. list-table:: Insertion delay from the clock pin (layout-03, extracted, sign-off's clocks check)
    :header-rows: 1
    :widths: 14 14 20 26 26
 
@@ -256,38 +268,38 @@ neighbour's budget.
      - All registers
    * - ``core_clk``
      - SS
-     - 364.5 ps
-     - within 9.3 ps (2,874 registers)
-     - 356.6 to 375.3 ps
+     - 487.6 ps
+     - within 7.8 ps (2,874 registers)
+     - 479.8 to 497.6 ps
    * - ``core_clk``
      - TT
-     - 284.2 ps
-     - within 9.7 ps
-     - 274.5 to 295.6 ps
+     - 354.7 ps
+     - within 6.7 ps
+     - 347.7 to 361.3 ps
    * - ``core_clk``
      - FF
-     - 241.0 ps
-     - within 12.2 ps
-     - 230.2 to 254.9 ps
+     - 277.9 ps
+     - within 6.9 ps
+     - 270.9 to 284.5 ps
    * - ``reg_clk``
      - SS
-     - 181.7 ps
-     - within 0.6 ps (76 registers)
-     - 181.2 to 182.3 ps
+     - 282.7 ps
+     - within 2.6 ps (75 registers)
+     - 280.1 to 283.2 ps
    * - ``reg_clk``
      - TT
-     - 139.0 ps
-     - within 0.6 ps
-     - 138.5 to 139.6 ps
+     - 203.1 ps
+     - within 0.8 ps
+     - 202.2 to 203.4 ps
    * - ``reg_clk``
      - FF
-     - 114.7 ps
-     - within 0.6 ps
-     - 114.2 to 115.4 ps
+     - 156.6 ps
+     - within 0.4 ps
+     - 156.2 to 157.0 ps
 
 The timing uses 25 ps of setup and 8 ps of hold uncertainty on both clocks
 and 5% on-chip variation on cells and wires (10% on the macros). The worst
-clock slew in the block is 24.3 ps at TT.
+clock slew in the block is 26.2 ps at TT.
 
 
 Port budgets
@@ -437,7 +449,7 @@ takes the inverted output of the one before it, so a chain of odd length
 gives its input inverted at its output. The RTL ties ``scan_out`` to 0,
 because the chains are stitched in the layout, so only the netlist shifts.
 
-.. list-table:: Scan chains (layout-01)
+.. list-table:: Scan chains (layout-03)
    :header-rows: 1
    :widths: 28 24 20 28
 
@@ -445,22 +457,22 @@ because the chains are stitched in the layout, so only the netlist shifts.
      - Clock
      - Flops each
      - Output polarity
-   * - 0, 1, 3 to 7, 9, 10
+   * - 0 to 4, 6 to 10
      - ``core_clk``
      - 990
      - as shifted in
-   * - 2, 8
+   * - 5
      - ``core_clk``
-     - 991
+     - 989
      - inverted
    * - 11
      - ``reg_clk``
      - 81
      - inverted
 
-The chains hold all 10,973 flops. No chain ends on the first stage of a
+The chains hold all 10,970 flops. No chain ends on the first stage of a
 synchronizer. A shift simulation of the final netlist through every chain
-(2,014 cycles, 13,195 bits compared) passed in layout-01.
+(2,012 cycles, 13,174 bits compared) passed in layout-03.
 
 Memory BIST
 -----------
@@ -474,7 +486,7 @@ and the outcome of a refused start are given in the SPRAY-PA interface
 specification, section Registers. A run takes 1,304 ``core_clk`` cycles, and
 the slot table clear after it 64 more, during which every functional port is
 held not ready. The testbench run ``test=bist`` measured 1,344 cycles from the
-start request on the register port to the read that shows done (layout-01).
+start request on the register port to the read that shows done (signoff-02).
 
 
 Views
@@ -483,77 +495,87 @@ Views
 ``make views`` builds the hand-off views from the routed database of the
 layout run. Each view is read back in a fresh timing session, and the
 figures of that check are entered in the table below for the run named
-there.
+there. The views of layout-03 are built, each in its own folder of the
+build (``gds``, ``lef``, ``liberty``, ``verilog``, ``spef`` and ``sdc``).
+The record views-01 gives how they were made and checked.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views (layout-03)
    :header-rows: 1
-   :widths: 22 30 26 22
+   :widths: 14 24 18 18 26
 
    * - View
      - Content
      - Corners or modes
      - Use
+     - Files
    * - GDS
-     - the layout with metal fill
+     - the layout with filler and decap cells (no metal fill)
      - one
      - chip assembly, DRC
+     - ``spray_pa.gds``, 249.6 MB
    * - LEF abstract
      - outline, pins, obstructions
      - one
      - chip floorplan and routing
+     - ``spray_pa.lef``, 0.3 MB
    * - Liberty
      - timing of the ports in ``func``
      - SS and FF
      - chip timing
+     - ``spray_pa_SS.lib``, 4.9 MB, ``spray_pa_FF.lib``, 5.0 MB
    * - Netlist
      - with physical cells (taps, fill, decap) and without them
      - one
      - chip LVS, simulation and timing
+     - ``spray_pa_physical.v``, 38.8 MB, ``spray_pa.v``, 18.0 MB
    * - SPEF
      - extracted parasitics
      - SS, TT and FF
      - chip timing
+     - ``spray_pa_SS.spef`` and two more, 349.6 MB each
    * - SDC
      - clocks, budgets, exceptions
-     - ``func``, ``mbist``, ``shift``
+     - ``func``, ``mbist``, ``shift``, each at SS and FF
      - chip timing, budgets
+     - ``spray_pa_func_SS.sdc`` and five more, 4 to 6 kB each
 
-.. list-table:: Read-back check of the views
+.. list-table:: Read-back of the views against signoff-02, worst slack (ps)
    :header-rows: 1
-   :widths: 34 26 20 20
+   :widths: 22 16 16 16 16 14
 
-   * - Check
-     - Figure
-     - Value
+   * - Mode
+     - Setup SS
+     - Sign-off
+     - Hold FF
+     - Sign-off
      - Run
-   * - Netlist, SPEF and SDC timed afresh, ``func``, SS setup
-     - worst slack
-     -
-     -
-   * - Netlist, SPEF and SDC timed afresh, ``func``, FF hold
-     - worst slack
-     -
-     -
-   * - Netlist, SPEF and SDC timed afresh, ``mbist``, SS setup and FF hold
-     - worst slack
-     -
-     -
-   * - Netlist, SPEF and SDC timed afresh, ``shift``, SS setup and FF hold
-     - worst slack
-     -
-     -
-   * - Liberty against the netlist and SPEF, ``func``, SS and FF
-     - largest difference at a port
-     -
-     -
-   * - LEF abstract against the layout
-     - pins, outline
-     -
-     -
-   * - GDS against the layout
-     - cells, layers
-     -
-     -
+   * - ``func``
+     - +23.0
+     - +26.5
+     - +9.6
+     - +9.4
+     - views-01
+   * - ``mbist``
+     - +23.0
+     - +26.5
+     - +9.6
+     - +9.4
+     - views-01
+   * - ``shift``
+     - +171.1
+     - +193.2
+     - +9.6
+     - +9.4
+     - views-01
+
+Each SDC was read in a session of its own on the hand-off netlist and SPEF,
+with no unmatched object and no unconstrained endpoint. Every figure is
+within 3.5 ps of sign-off's except setup in ``shift`` at SS, which is 22.1 ps
+lower on the register bridge's ``reg_clk`` to ``core_clk`` path, beyond the
+check's 15 ps tolerance. The hand-off SPEF comes from the router's extraction
+and sign-off extracts with its own, and the two differ most on that long
+path. The Liberty models, the LEF abstract and the GDS were not read back
+into a parent design.
 
 
 What was not checked
@@ -568,9 +590,11 @@ used at every corner with a 10% derate.
 - Current density and electromigration, which sign-off does not judge.
 - Power and IR drop at the SS corner. Both were computed at TT and 0.7 V.
 - Glitch power, because the activity comes from a simulation without delays.
-- DRC beyond the flow's deck, which is the only one for ASAP7. The sampled
-  windows of layout-01 show 282 markers of two rules at the power grid's via
-  stacks, which are open.
+- DRC beyond the flow's deck, which is the only one for ASAP7.
+- The flow's own DRC deck over the whole die. Sign-off ran the deck on 182 of
+  the die's 910 windows and found no judged marker. The whole-die run in deep
+  mode was stopped after 2 h 7 min at line 186 of the deck's 561, and a tiled
+  run had not finished when this document was written.
 - LVS, for which ASAP7 has no deck. Sign-off traced the metal to the pins.
 - Antenna rules, which ASAP7 does not have.
 - Scan capture (``scan_en`` at 0 with ``test_mode`` at 1), the switching of
@@ -578,11 +602,12 @@ used at every corner with a 10% derate.
   coverage. Only shift was timed and simulated.
 - Crosstalk and noise.
 - The resets at a ``reg_clk`` period other than 5 ns.
-- A whole sign-off run on the constraints that give the scan ports their
-  budget. The early run in continuous integration passes its constraint
-  check on them.
-- The read-back of the views, until its table is filled.
+- The Liberty models, the LEF abstract and the GDS in a parent design.
 
-The open misses of layout-01 are the VSS drop above, the SRAM clock lead (30.7
-to 84.7 ps at SS against 40 to 80 ps, 6 of 24 clock pins outside) and the
-SRAM hold margin (43.1 ps worst at FF against 45 ps, 4 of 648 pin groups).
+The misses of layout-01 are closed in layout-03, and signoff-02 passed with
+the scan port budgets in its constraints. The VSS drop is 1.69% against 3%,
+and no judged DRC marker was found at the power grid's via stacks in the
+sampled windows. The project's own checks on layout-03 give an SRAM clock lead
+of 43.2 to 64.8 ps at SS, with none of the 24 clock pins outside 40 to 80 ps,
+and an SRAM hold margin of 51.8 ps worst at FF, with none of the 648 pin
+groups under 45 ps.

@@ -43,14 +43,16 @@ interface specification.
        without bank contention, eight for a beat of one pair
    * - Primitive port
      - 1,547 bits with its handshake
-   * - Size (place-04)
-     - 91,335 cells after synthesis and 125,386 placed, 10,951 flops (10,870
-       on ``core_clk`` and 81 on ``reg_clk``) and 20 macros in a core of
-       612.3 um by 136.1 um, 47.4% utilized with the macros at the floorplan
-       and 49.6% placed
-   * - Flops in the RTL
-     - 10,951 with the four-beat reference queue, counted after elaboration
-       (see Flop budget and scan chains)
+   * - Size
+     - 95,771 cells and 38,022 um2 with the 20 macros after synthesis,
+       129,608 logic cells placed (layout-03)
+   * - Outline
+     - core of 639.576 um by 136.080 um in a die of 641.736 um by 138.240 um,
+       fixed at RTL freeze, 46.0% utilized with the macros
+       at the floorplan and 49.4% placed (layout-03)
+   * - Flops
+     - 10,970, of which 10,889 on ``core_clk`` in eleven scan chains and 81
+       on ``reg_clk`` in one (see Flop budget and scan chains)
 
 
 Slots
@@ -1135,8 +1137,8 @@ enables low, done and pass 0), and the table is cleared after the reset.
 The collar select changes only while every macro enable has been low for four
 cycles, and every enable stays low for four cycles after it. The table clear, the first functional access after a run, starts in the
 fifth cycle after the select falls. The select comes from its own register in
-the BIST controller and drives collar multiplexers up to 330 um away. It is
-timed as a four-cycle multicycle path (hold three) into the macro pins in the
+the BIST controller and drives collar multiplexers up to about 380 um away.
+It is timed as a four-cycle multicycle path (hold three) into the macro pins in the
 func analysis, where the select is not fixed, and fixed to BIST by case
 analysis in mbist. Two assertions in the BIST controller check the guard: an
 enable needs the select unchanged over the last four cycles, and a select
@@ -1294,7 +1296,8 @@ no chain ends on the first stage of a synchronizer, so that ``scan_out`` is
 never driven by a flop that samples an asynchronous input. The RTL ties
 ``scan_out`` to zero. The flops are swapped for scan flops after the
 floorplan and stitched by location after a first placement, and ``scan_in``
-and ``scan_out`` are timed at 3 ns against the 10 ns shift clock.
+and ``scan_out`` are timed at 3 ns against the 10 ns shift clock. In
+``func`` and ``mbist``, where they carry nothing, they get 100 ps.
 
 
 
@@ -1313,13 +1316,14 @@ Outline
 -------
 
 The outline is derived from the area at 46% starting utilization, macros
-included, at an aspect ratio of 4.5 to 1. The cell area below is the first
-estimate. The first synthesis sets the figure, and the outline is derived
-again from its cell area before the outline is fixed at RTL freeze.
+included. The height was set by the first synthesis at the planned aspect
+ratio of 4.5 to 1 and has been held since, because the engine fixes it. The
+width was derived again at RTL freeze from the area of the frozen RTL at that
+height, and the outline is fixed from then on.
 
-.. list-table:: Outline derivation (estimate)
+.. list-table:: Outline derivation
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
      - Area or size
@@ -1327,41 +1331,42 @@ again from its cell area before the outline is fixed at RTL freeze.
      - 24,898 um2
    * - 4 slot-table macros, 8.36 um x 28 um
      - 936 um2
-   * - Standard cells, about 50,000 (7,500 scan flops at 0.36 um2)
-     - about 7,000 um2
-   * - Core at 46% utilization, (25,834 + 7,000) / 0.46
-     - about 71,400 um2
-   * - Height, (71,400 / 4.5) ^ 0.5
-     - about 126 um
-   * - Width
-     - about 567 um
+   * - First synthesis, cells with their scan twins and macros
+     - 38,325 um2
+   * - Core height at 46% and 4.5 to 1, (38,325 / 0.46 / 4.5) ^ 0.5
+     - 136.07 um, taken as 252 rows of 0.54 um, 136.080 um
+   * - Cells with their scan twins, taps and macros at RTL freeze
+     - 40,023 um2
+   * - Core area at 46%, 40,023 / 0.46
+     - 87,007 um2
+   * - Core width, 87,007 / 136.080, rounded up
+     - 639.576 um (87,034 um2, 46.0% utilized, 4.7 to 1)
+   * - Die, 1.08 um wider than the core on every side
+     - 641.736 um x 138.240 um (88,714 um2)
 
-The first synthesis of the RTL gave 38,325 um2 of cells, their scan twins and
-macros, which put the core at 612.3 um by 136.1 um. At RTL freeze the cells,
-their scan twins, the taps and the macros take 40,023 um2 at the floorplan,
-so the outline is fixed at a core of 639.576 um by 136.080 um (87,034 um2,
-46.0% utilized at the floorplan) and a die of 641.736 um by 138.240 um
-(88,714 um2). The figures below
-are derived at the estimated outline, and the measured one changes them as
-follows: the horizontal channel grows to 42.5 um, the central region to 264.9
-um, the longest read wire to about 380 um and the read path estimate to about
-800 ps (see Crossbar wires and the read path).
+The plan started from an estimate of about 50,000 cells (7,000 um2) and a
+core of about 567 um by 126 um. The first synthesis replaced that estimate,
+mainly because the count unit's merge and buffer, the scoreboard's lookups
+and the per-macro comparators had been left out. The present RTL synthesizes
+to 38,022 um2 with the macros, 201 um2 less than the frozen RTL, and fills
+46.0% of the core at the floorplan (layout-03).
 
 Macro placement and channels
 ----------------------------
 
 Each vertex macro has all its signal pins on one 46.8 um edge, on M4, and
 blocks M1 to M4. The 16 macros stand in two rows of eight, macro 0 of each
-bank in a row flush with the north edge of the core and macro 1 in a row flush
-with the south edge, so the two macros of a bank form one column with the
-same orientation. Columns are mirrored in pairs (MY west of the channel, R0
-east of it), so two banks face one vertical channel of 18 um, which holds
-their collars, comparators, row registers and read port gating, and no
-pipeline register. The two pairs of each side stand back to back, 3.24 um apart. A
-hard keep-out of 1.5 um surrounds each macro.
+bank in a row along the north edge of the core and macro 1 in a row along
+the south edge, so the two macros of a bank form one column with the same
+orientation. Columns are mirrored in pairs (MY west of the channel, R0 east
+of it), so two banks face one vertical channel of 18 um, which holds their
+collars, comparators, row registers and read port gating, and no pipeline
+register. The two pairs of each side stand back to back, 3.24 um apart. Each
+macro's y is a multiple of the 0.048 um M4 track pitch, which puts every pin
+centre on a track, so the rows stand 0.024 um inside the core edges. A hard
+keep-out of 1.5 um surrounds each macro.
 
-.. list-table:: Floorplan across the strip (x from the west core edge, at the
-   estimated width of 567 um)
+.. list-table:: Floorplan across the strip (x from the west core edge)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1378,26 +1383,31 @@ hard keep-out of 1.5 um surrounds each macro.
      - 99.6 to 187.4
      - 3.24 + 84.5
    * - Central region
-     - 187.4 to 379.6
-     - 192.3
+     - 187.4 to 452.2
+     - 264.8
    * - Bank 4 (MY), channel, bank 5 (R0), gap
-     - 379.6 to 467.4
+     - 452.2 to 539.9
      - 84.5 + 3.24
    * - Bank 6 (MY), channel, bank 7 (R0)
-     - 467.4 to 551.9
+     - 539.9 to 624.4
      - 84.5
    * - East strip
-     - 551.9 to 567
-     - 15.12
+     - 624.4 to 639.6
+     - 15.1
 
-The central region takes what the strips and bank groups leave, 192 um at the
-estimated width and about 198 um at a core of 573 um. Vertically, two macro
-rows of 46.8 um in a core of 126 um leave a horizontal channel of 32.4 um
-through the middle. The central region holds the walker, arbiter, write
-buffer, scoreboard, allocator, count unit, register file, BIST controller,
-port registers and output register. The four 64x64 macros stand in a row
-along the north side of the central region, 12 um apart and 12 um below the
-core edge, beside the reference ingress that sends the increments.
+The central region takes what the strips and bank groups leave, 639.58 - 2 x
+(15.12 + 172.24) = 264.8 um. Vertically, two macro rows of 46.8 um in a core
+of 136.08 um leave a horizontal channel of 42.4 um through the middle. The
+central region holds the walker, arbiter, write buffer, scoreboard,
+allocator, count unit, register file, BIST controller, port registers and
+output register. The four 64x64 macros stand in a row centred on the central
+region (x = 285.1 to 354.5 um), 12 um apart and 12 um below the core edge,
+beside the reference ingress that sends the increments.
+
+The cells of each bank pair are fenced over the pair's two columns during
+global placement, and no other cell is placed there, so only the pair's own
+buses cross its columns. The fences are lifted after global placement,
+because timing repair inserted no buffer while they held.
 
 Pins
 ----
@@ -1432,9 +1442,8 @@ M5 track (0.048 um) and every fourth M7 track (0.064 um). The middle 216 um of
 the south edge lies inside the central region (265 um wide), about 24 um from
 each of its sides. Pins over the south macros of banks 3 and 4 would leave
 their wires only the strip below those macros, which overflowed in global
-routing. The order of the
-south pins is given in the SPRAY-PA interface specification, section South
-pin order.
+routing. The order of the south pins is given in the SPRAY-PA interface
+specification, section South pin order.
 
 Crossbar wires and the read path
 --------------------------------
@@ -1444,20 +1453,19 @@ west in the central channel, with repeaters there, and on M6 over the macros.
 Each bank ORs its gated read data onto the read ports that come from the
 banks further out (bank 0 to bank 3 in the west half, bank 7 to bank 4 in the
 east half), so one set of four read ports leaves each half for the centre.
-Each bank is kept as a module in synthesis, and its cells are placed inside a
-fence over its pair's columns during global placement. At a cut through a bank column the horizontal tracks are 675 on M4
-(in the channel only, because the macros block M4) and 1,968 on M6 over the
-full height, 2,643 in all, against 1,280 wires of the ports and the bus.
+Each bank is kept as a module in synthesis so that its cells can be fenced.
+At a cut through a bank column the horizontal tracks are 884 on M4 (in the
+channel only, because the macros block M4) and 2,126 on M6 over the full
+height, 3,010 in all, against 1,280 wires of the ports and the bus.
 
-The farthest bank is bank 0 (or bank 7). From its channel at x = 57 um to the
-centre of the central region at x = 284 um is about 227 um, the north macro's
-farthest pin is about 63 um above the middle of the horizontal channel, and a
-port register can sit up to about 50 um past the centre, so the longest read
-wire is about 330 um.
+The farthest bank is bank 0 (or bank 7). From its channel at x = 57.4 um to
+the centre of the central region at x = 319.8 um is about 262 um, the north
+macro's farthest pin is about 68 um above the middle of the horizontal
+channel, and a port register can sit up to about 50 um past the centre, so
+the longest read wire is about 380 um.
 
 The read path runs from the macro through the bank merge and the wire into a
-port register. It is the tightest path of the block and the first to read
-when placed timing misses, followed by the grant.
+port register.
 
 .. list-table:: Read path estimate at SS (macro to port register)
    :header-rows: 1
@@ -1470,36 +1478,43 @@ when placed timing misses, followed by the grant.
    * - Bank merge, the gating AND-OR and up to three ORs of the banks
        nearer the centre
      - 135
-   * - 330 um of buffered wire at about 0.86 ps/um
-     - 284
+   * - 380 um of buffered wire at about 0.86 ps/um
+     - 327
    * - Port register setup (scan flop)
      - 45
    * - 5% OCV on cells and wire after the macro
-     - 23
+     - 25
    * - Setup uncertainty
      - 25
    * - Total, against 888.9 ps
-     - 752
+     - 797
 
-The macro clock arrives 40 to 80 ps ahead of the port registers, which adds
-that much to the slack of about 137 ps left by the estimate. No capture stage
-is kept in reserve. One at the two edges of the central region would need
-2,048 flops, and the scan chains have room for only 130 more (see Flop budget
-and scan chains), so the read path's margin must be held by placement. The
-lane steering from the port registers to the output register is short.
+The estimate leaves 92 ps, and the macro clock's lead of 40 to 80 ps adds to
+it, so a read path is expected to close with 132 to 172 ps against the 45 ps
+required. No capture stage is kept in reserve. One at the two edges of the
+central region would need 2,048 flops, and the scan chains have room for only
+111 more (see Flop budget and scan chains), so the read path's margin must be
+held by placement. The lane steering from the port registers to the output
+register is short.
 
-With ideal clocks the worst placed read path has +72.5 ps of slack
-(place-04).
+On the extracted layout the read paths are not the tightest SRAM paths. In
+timing-01 the worst read path had +78.5 ps at SS (bank 7, macro 1), while
+the write data into bank 2's macro 1 had +59.1 ps. In layout-03 the worst
+read path has +75.5 ps (bank 7, macro 1) at SS.
 
 SRAM timing budget
 ------------------
 
-Every functional path into or out of an SRAM must close with at least 45 ps of
-slack, for setup and for hold. The macros have a typical view only, with 50 ps
-setup and hold on each input at all corners. Their clock pins are therefore
-placed 40 to 80 ps ahead of the registers that drive them, as a target of the
-clock tree. The command and write-data registers are central, so the input
-paths cross up to 330 um.
+Every functional path into or out of an SRAM must close with at least 45 ps
+of slack, for setup at SS and for hold at SS and FF. The macros have a
+typical view only, which is used at every corner with a 10% derate and asks
+50 ps of setup and hold on each input. Their clock pins therefore lead the
+registers that drive them by 40 to 80 ps at SS, as a target of the clock
+tree. A lead of L ps gives each input path L ps more for hold and L ps less
+for setup, and each read path L ps more for setup. The lead shrinks with the
+tree's delays at FF, where timing-01 measured 22.5 to 41.2 ps against 49.2
+to 67.2 ps at SS. The command and write-data registers are central, so the
+input paths cross up to 380 um.
 
 .. list-table:: SRAM path budgets (estimate)
    :header-rows: 1
@@ -1507,35 +1522,154 @@ paths cross up to 330 um.
 
    * - Path, corner
      - Budget
-     - Margin
+     - Slack
    * - Into a macro, setup at SS
-     - 888.9 - 25 uncertainty - 50 setup - 80 early macro clock = 734 ps for
-       clock to output, wire and collar, about 395 ps used
-     - about 340 ps
+     - 888.9 - 25 uncertainty - 50 setup - 80 lead = 734 ps for clock to
+       output, wire and collar, of which about 440 ps are used
+     - about 290 ps
    * - Into a macro, hold at FF
-     - 50 hold + 8 uncertainty - 40 early macro clock = 18 ps required, so a
-       path needs at least 63 ps of delay for 45 ps of slack
-     - delay cells where short
+     - 50 hold + 8 uncertainty - 22 lead = 36 ps required, so a path needs
+       at least 81 ps of delay for 45 ps of slack
+     - hold buffers where short
    * - Out of a macro, setup at SS
      - see the read path estimate
-     - about 137 ps before the early clock
+     - 132 to 172 ps
+   * - Out of a macro, hold
+     - 196 ps of access at the early derate against a lead of at most 80 ps
+     - over 100 ps
 
-Short input paths that still miss hold get delay cells, and those are counted
-in the cell estimate.
+Hold repair in the layout flow aims at 10 ps on every endpoint. An SRAM input
+needs 45 ps, so once the tree is built the 24 macro clock pins get 53 ps of
+hold uncertainty in place of the clocks' 8 ps, in the layout session only.
+Repair after the tree, after global routing and on the routed design then
+pads every SRAM input to 45 + 10 = 55 ps against the sign-off uncertainty,
+and every other endpoint to 10 ps. The SDC that the flow writes for its later
+stages carries the pin uncertainty, and the sign-off constraints are
+unchanged. Without this target, layout-01 left four SRAM input groups with
+43.1 to 44.6 ps of hold at FF.
 
-In place-04 the write data of slot-table macros 2 and 0 had +31.9 and +35.1
-ps at SS with ideal clocks, because the eviction's sum was added in the write
-cycle. The table is now written from registers (see Count unit), so these
-paths start at a flop.
+The extracted layouts give these SRAM slacks, worst over the 648 pin groups
+and the ``func`` and ``mbist`` modes (the project's SRAM path check on
+sign-off's extraction).
+
+.. list-table:: SRAM path slack, extracted (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - layout-01
+     - timing-01
+     - layout-03
+   * - Setup at SS
+     - +60.5
+     - +59.1
+     - +65.9
+   * - Hold at SS
+     - +122.2
+     - +118.9
+     - +114.8
+   * - Hold at FF
+     - +43.1
+     - +58.6
+     - +51.8
+   * - Pin groups under 45 ps
+     - 4
+     - 0
+     - 0 of 648
+
+In timing-01 the worst setup was on an input path, the write data of bank 2's
+macro 1, far below the estimate of about 290 ps for the input paths. Its cause
+has not been traced. The worst hold at SS was on the read data of a slot-table
+macro.
 
 Clock tree
 ----------
 
-``core_clk`` enters at the centre of the north edge and is balanced to the
-registers in the central region and the bank channels. The 20 macro clock pins
-are the exception: they are placed 40 to 80 ps ahead, which gives the hold
-margin into the macros and setup margin out of them. ``reg_clk`` enters on the
-west edge and clocks only the register bridge in the west strip.
+``core_clk`` enters at the centre of the north edge. One tree balances it to
+the registers in the central region and the bank channels, with a skew
+target of 25 ps, and its wires are estimated at the resistance of M5, less
+than half that of the kit's default clock wire. The 24 macro clock pins (one
+on each vertex macro and two on each slot-table macro) are sinks of the same
+tree. Each is asked for a latency of -62 ps, near the
+middle of the 40 to 80 ps lead, and the tree builder turns that latency into
+skew, so that the leaf buffers of the macros are reached earlier than those
+of the registers. The latency is then removed from the constraints, because
+the tree now gives it. ``reg_clk`` enters on the west edge and clocks only the
+register bridge in the west strip.
+
+Once the tree is built, the constraints are read again, so that the port
+budgets count from the mean clock arrival at the port registers, and timing
+is repaired with propagated clocks. The leaf nets of the macro clock pins and
+the buffers that drive them stay as the tree builder left them through the
+repairs after the tree and after global routing, and are freed before
+detailed routing, so that no repair moves the lead. The lead is not repaired
+after the tree. The flow reports it after the tree, on global routes and on
+the extracted routed design, and the project's clock insertion check measures
+it on sign-off's extraction against 40 to 80 ps at SS. The lead at FF is
+reported only.
+
+After detailed routing a stage of its own extracts the routed design and
+reports setup, hold, SRAM input hold and the lead. If a setup or hold miss
+remains, the SRAM target included, it repairs the miss without swapping pins,
+copying gates or removing buffers. It then places only the new and changed
+cells, removes the wires of their nets, routes them again incrementally and
+reports the figures again.
+Without a miss the routed design stays as it is. The stage builds no tree and
+warns when the lead is outside 40 to 80 ps.
+
+.. list-table:: Macro clock lead over the registers that drive the macro (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage, corner and wires
+     - layout-01
+     - timing-01
+     - layout-03
+   * - After the tree, SS, placement estimate
+     - 53.3 to 61.5
+     - 56.2 to 64.7
+     - 54.9 to 61.2
+   * - After global routing, SS, global route estimate
+     - not reported
+     - 42.0 to 69.0
+     - 40.2 to 67.6
+   * - Routed, SS, the flow's extraction
+     - not reported
+     - 50.5 to 65.9
+     - 49.5 to 62.9
+   * - Routed, SS, sign-off's extraction
+     - 54.8 to 65.0
+     - 49.2 to 67.2
+     - 43.2 to 64.8 ps
+   * - Routed, FF, sign-off's extraction
+     - 28.6 to 45.0
+     - 22.5 to 41.2
+     - 24.9 to 36.4
+
+The clock insertion check of layout-01 first read 30.7 to 84.7 ps, because it
+fell back to placement estimates with the kit's clock wire resistance. The
+layout-01 figures above are the check run again on sign-off's extraction of
+that layout.
+
+.. list-table:: Clock insertion and skew at SS, extracted
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - layout-01
+     - layout-03
+   * - ``core_clk``, mean insertion at the port registers
+     - 364.5 ps
+     - 487.6 ps
+   * - ``core_clk``, insertion over all registers
+     - 356.6 to 375.3 ps
+     - 17.7 ps of skew (sign-off), 479.8 to 494.9 ps at the port registers
+   * - ``core_clk``, worst port register from the mean
+     - 9.3 ps
+     - 7.8 ps
+   * - ``reg_clk``, mean insertion at the port registers
+     - 181.7 ps
+     - 282.7 ps
 
 Clock gating
 ------------
@@ -1592,55 +1726,126 @@ share the cycle.
 Power grid and IR drop
 ----------------------
 
-Power uses the M1 and M2 rails of the cell rows, M5 straps and a mesh on M8
-and M9 that carries the block's supply pins. The M5 straps are 10.8 um apart
-over the cells, 5.4 um apart over the vertex macros and 2.7 um apart over the
-slot-table macros, where they take the macros' M4 supply pins up to the mesh.
-The mesh straps are 1.6 um wide, at a pitch of 10 um on M8 and 20 um on M9,
-so that M8 straps cross each slot-table macro at least twice on either rail.
-Each M5 strap joins the M8 straps above it through stacked vias of at most
-eight cuts, whose M6 and M7 pads stay within the largest M6 width of 0.64 um.
-M6 over the macros is kept for signals, and signals route on M2 to M7.
-Static IR drop must stay within 3% per rail, which is 18.9 mV at 0.63 V, from
-the block's supply pins to each cell and macro. The chip's own grid drop down
-to those pins adds to it and is budgeted at the chip level.
+The block has one supply net, VDD, and one ground net, VSS. Power uses the
+M1 and M2 rails of the cell rows, M5 straps, and a mesh on M8 and M9 whose M9
+straps are the block's supply pins. The M5 straps also cross the macros,
+where they take the macros' M4 supply pins up to the mesh. M8 and M9 carry
+no signals, M6 over the macros is kept for signals, and signals route on M2
+to M7.
 
-.. list-table:: IR budget (estimate)
+.. list-table:: Power grid
    :header-rows: 1
-   :widths: 55 45
+   :widths: 14 14 30 42
+
+   * - Layer
+     - Width (um)
+     - Pitch of each rail (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 1.08, one rail on every row edge
+     - cell rails along the rows
+   * - M5
+     - 0.12
+     - 10.8 over the cells, 5.4 over the vertex macros, 2.7 over the
+       slot-table macros
+     - vertical straps from the rails and the macros' M4 pins to M8
+   * - M8
+     - 1.6
+     - 10
+     - horizontal mesh
+   * - M9
+     - 1.6
+     - 20
+     - vertical mesh, 32 supply pin stripes on each rail
+
+The M8 pitch is set by the slot-table macros. Each is 28 um tall, so M8
+straps of either rail every 10 um cross it at least twice, and no point of
+its M5 straps is more than about 5 um from M8. At a pitch of 20 um each
+slot-table macro was crossed once on either rail, its current ran up to 19 um
+along its M5 straps, and VSS reached 3.18% in layout-01. Each M5 strap joins
+the M8 straps above it through stacked vias of at most eight rows of cuts at
+a pitch of 0.078 um. Their M6 pad is then 0.60 um tall, within the largest
+M6 width of 0.64 um, and V6 and V7 have the same rows, so M7 encloses every
+V7 cut. The vias from M8 to M9 have a cut pitch of 0.114 um.
+
+Static IR drop must stay within 3% per rail, from the chip's supply to each
+cell and macro. Sign-off analyses the drop at the typical corner and 0.7 V
+with the power of the workload run, so 3% is 21.0 mV. In the chip the drop of
+the chip's grid down to the block's M9 pins adds to the drop inside the
+block, so the 3% is shared between the two levels. The block's grid is
+designed for 2.5% (17.5 mV) from its M9 pins to each cell and macro, which
+leaves 0.5% (3.5 mV) to the chip's grid. Sign-off judges the block alone,
+with ideal supplies on its M9 pin stripes, against the locked limit of 3%.
+The chip team sets the final split, and the block's limit is then tightened
+to its share.
+
+Sign-off charges each macro the power that its Liberty view gives for the
+workload plus the figure of the requirements (1.8 mW for a 64x256 macro and
+0.7 mW for a 64x64 macro), and each cell the power of its activity in the
+workload run.
+
+.. list-table:: IR budget
+   :header-rows: 1
+   :widths: 60 40
 
    * - Item
      - Value
-   * - 16 vertex macros at 1.8 mW
-     - 28.8 mW
-   * - 4 slot-table macros at 0.7 mW
-     - 2.8 mW
-   * - One bank column (two macros), at 0.63 V
-     - 3.6 mW, 5.7 mA
-   * - Share of the M8 and M9 mesh
-     - 1% (6.3 mV)
-   * - Share of the straps, vias and M1 and M2 rails
-     - 2% (12.6 mV)
+   * - Limit per rail, 3% of 0.7 V
+     - 21.0 mV
+   * - Share of the chip's grid, to the block's M9 pins
+     - 0.5%, 3.5 mV
+   * - Share of the block's grid, from its M9 pins
+     - 2.5%, 17.5 mV
+   * - Vertex macro, Liberty power plus 1.8 mW
+     - 5.0 mW (layout-01, estimate)
+   * - Slot-table macro, Liberty power plus 0.7 mW
+     - 6.9 mW, 9.8 mA on each rail (layout-01, estimate)
+   * - Block, ``test=workload``, TT, extracted parasitics
+     - 166.6 mW, 238 mA (layout-01, estimate)
+   * - Mean current of one M9 pin stripe, 238 mA / 32
+     - 7.4 mA
 
-The cell power comes from the activity of the workload run and replaces the
-estimate when the grid is analysed.
+.. list-table:: Static IR drop inside the block, 0.7 V
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - layout-01, M8 every 20 um
+     - pdn-01, layout-01's cells, M8 every 10 um
+     - layout-03
+   * - VDD
+     - 2.87% (20.1 mV)
+     - 2.31% (16.2 mV)
+     - 2.11% (14.8 mV)
+   * - VSS
+     - 3.18% (22.3 mV)
+     - 2.60% (18.2 mV)
+     - 1.69% (11.8 mV)
+
+With M8 every 10 um the worst places on both rails moved from the slot-table
+macros to the short rows in the 12 um gap between slot tables 1 and 2, which
+reach the grid only over their M1 and M2 rails from the one M5 strap pair in
+the gap. VSS at 2.60% in pdn-01 is over the block's share of 2.5%. The power
+of layout-03 is 167.9 mW at TT.
 
 Threshold voltages
 ------------------
 
-Synthesis may use LVT, RVT and SLVT cells. Flops and clock buffers are taken
-from one Vt. SLVT must stay at or below 35% of cells, that is about 43,900 of
-the 125,386 placed cells of place-04, and is expected only on the read path
-and the grant. The measured share is 21.1% of cells (place-04).
+Synthesis may use LVT, RVT and SLVT cells. Flops, clock buffers, taps and
+ties are taken from LVT. SLVT must stay at or below 35% of the logic cells,
+about 44,800 of the 128,058 placed in layout-01, and is expected only on the
+read path and the grant. The measured share was 18.9% in layout-01 and is
+18.5% of 129,608 in layout-03.
 
 Flop budget and scan chains
 ---------------------------
 
-The first estimate was about 7,500 flops. The RTL holds 10,973 (10,892 on ``core_clk``), counted after
-elaboration and before synthesis, mainly because the count unit has a
-32-entry delta buffer with the order of its free entries and a data stage in
-its eviction and prefetch pipeline. Synthesis keeps every flop (10,951 in
-place-04, 10,870 on ``core_clk`` and 81 on ``reg_clk``).
+The first estimate was about 7,500 flops. The RTL holds 10,970, of which
+10,889 are on ``core_clk`` and 81 on ``reg_clk``, and synthesis keeps every
+one. The count unit accounts for most of the difference, with its 32-entry
+delta buffer, the order of its free entries, and the data and sum stages of
+its eviction and prefetch pipeline.
 
 .. list-table:: Flops by unit
    :header-rows: 1
@@ -1657,7 +1862,7 @@ place-04, 10,870 on ``core_clk`` and 81 on ``reg_clk``).
      - 2,048
    * - Count unit
      -
-     - 3,049
+     - 3,071
    * - Write buffer (``vw_ingress``)
      - 1,064
      - 1,164
@@ -1669,23 +1874,24 @@ place-04, 10,870 on ``core_clk`` and 81 on ``reg_clk``).
      - 311
    * - Walker, reference ingress, pair preparation, arbiter, banks, collars
      -
-     - 1,504
+     - 1,501
    * - Registers, BIST controller, allocator, synchronizers, hold
      -
      - 233
-   * - Control (the three rows above)
+   * - Control (the count unit and the two rows above)
      - about 1,200
-     - 4,786
+     - 4,805
    * - Total
      - about 7,500
-     - 10,951
+     - 10,970
 
 The ``reg_clk`` chain holds the register side of the bridge and its
-synchronizers, 81 flops. The eleven ``core_clk`` chains of at most 1,000 flops
-hold 11,000, and the RTL has 10,870 core flops, so the chains are 99% full
-and about 990 flops long. A growth of more than 130 core flops needs a cut
-elsewhere, because the chain count is fixed. The chain lengths after scan
-insertion are recorded in runs/.
+synchronizers, 81 flops. The eleven ``core_clk`` chains of at most 1,000
+flops hold 11,000, and the RTL has 10,889 core flops, so the chains are 99%
+full and about 990 flops long. A growth of more than 111 core flops needs a
+cut elsewhere, because the chain count is fixed. The chains are stitched by
+location after the first global placement, and the longest chain of layout-03
+holds 990 flops.
 
 Results
 =======
@@ -1717,62 +1923,90 @@ the RTL assertions active.
 The ``bist`` figure includes the register port crossings and the polling of
 BIST_STATUS, and the run itself takes 1,304 cycles (see Memory BIST).
 
-.. list-table:: Implementation runs (SS, ``func``, ideal clocks, placement
-   parasitics)
+Each layout run below goes from a clean build to GDS. Timing is sign-off's, on
+the extracted layout in every mode at SS and FF, and the SRAM figures are the
+project's own checks on sign-off's extraction. layout-01 ran on the RTL at
+freeze (commit cc694d9) with M8 straps every 20 um and hold repair at 10 ps on
+every endpoint, and had one whole sign-off run. timing-01 rebuilt it with the
+SRAM hold target and the stage on the routed design, and ran only sign-off's
+slack check. layout-03 ran on the present RTL and scripts (commit 3673c83),
+and signoff-02 is its whole sign-off run.
+
+.. list-table:: Layout runs (extracted, sign-off's timing)
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 34 22 22 22
 
    * - Figure
-     - place-01
-     - place-02
-     - place-03
-     - place-04
+     - layout-01
+     - timing-01
+     - layout-03, signoff-02
    * - Cells after synthesis
-     - 92,234
-     - 85,313
-     - 93,068
-     - 91,335
-   * - Cells placed, taps aside
-     - 117,861
-     - 111,138
-     - 122,039
-     - 125,386
+     - 97,414
+     - 97,414
+     - 95,771
+   * - Logic cells placed
+     - 128,058
+     - not recorded
+     - 129,608
    * - Flops
-     - 10,310
-     - 10,312
-     - 11,258
-     - 10,951
-   * - Utilization, macros included
-     - 48.7%
-     - 47.8%
-     - 49.5%
-     - 49.6%
+     - 10,973
+     - 10,973
+     - 10,970
+   * - Utilization placed, macros included
+     - 48.9%
+     - not recorded
+     - 49.4%
    * - SLVT share
-     - 16.3%
-     - 16.5%
-     - 16.6%
-     - 21.1%
-   * - WNS, TNS
-     - -298.8 ps, -196.4 ns
-     - -325.8 ps, -225.7 ns
-     - +27.5 ps, 0
-     - +28.4 ps, 0
-   * - Worst SRAM read to port register, slack
-     - +7.0 ps
-     - +5.4 ps
-     - +89.6 ps
-     - +72.5 ps
-   * - SRAM pin groups under 45 ps of slack
-     - 26
-     - 22
-     - 1
-     - 2
+     - 18.9%
+     - not recorded
+     - 18.5% of 129,608
+   * - Setup at SS, ``func`` and ``mbist``
+     - +25.5 ps, TNS 0
+     - +35.5 ps
+     - +26.5 ps, TNS 0
+   * - Setup at SS, ``shift``
+     - +187.6 ps
+     - +157.4 ps
+     - +193.2 ps
+   * - Hold at SS, every mode
+     - +18.4 ps
+     - +29.1 ps
+     - +25.3 ps
+   * - Hold at FF, every mode
+     - +7.4 ps
+     - +9.0 ps
+     - +9.4 ps
+   * - Worst SRAM path (own check)
+     - +43.1 ps, hold at FF
+     - +58.6 ps, hold at FF
+     - +51.8 ps, hold at FF (bank 0 macro 0 address)
+   * - Macro clock lead at SS (own check)
+     - 54.8 to 65.0 ps
+     - 49.2 to 67.2 ps
+     - 43.2 to 64.8 ps
+   * - Static IR drop, VDD and VSS
+     - 2.87%, 3.18%
+     - not run
+     - 2.11% (14.8 mV), 1.69% (11.8 mV)
+   * - Die above the global route's capacity
+     - 2.8%
+     - not recorded
+     - 2.7% of the die
+   * - Detailed routing violations
+     - 0
+     - 0
+     - 0
+   * - Sign-off
+     - FAIL (ir, drc, sdc)
+     - slack check only, pass
+     - PASS (signoff-02, 28 checks passed)
 
-place-01 ran on the RTL before clock gating, place-02 on the RTL with it, and
-place-03 on the RTL with the count unit's present pipeline and the registered
-hold, before the reference queue was cut to four beats. In place-03 every
-path meets the clock at SS after placement, and the floorplan and scan check
-failed on its 11,177 ``core_clk`` flops, which the four-beat queue brings to
-10,870. place-04 ran on the present RTL with the four-beat queue, and its
-floorplan and scan check passes. No run has reached clock tree synthesis or
-routing, and hold has not been analysed.
+The placement runs place-01 to place-06 and the routing runs route-01 to
+route-03 came before these. They decided the clock gating, the count unit's
+pipeline, the four-beat reference queue, the read merge along each half, the
+bank fences, the tree's form and the outline at RTL freeze, and each has its
+record among the runs.
+
+The SRAM figures, the read path and the macros' power rest on the
+typical-only SRAM views and are estimates. The IR drop was analysed at TT and
+0.7 V only, and the drop of the chip's grid has not been analysed.
