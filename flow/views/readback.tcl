@@ -13,6 +13,11 @@ read_spef $::env(VIEWS_SPEF)
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+# the timer's own settings that make it read cells as sign-off does, from the
+# tools' hook when the make include names one
+if {[info exists ::env(VIEWS_TIMER_HOOK)] && $::env(VIEWS_TIMER_HOOK) ne ""} {
+  source $::env(VIEWS_TIMER_HOOK)
+}
 
 # constraint faults
 sta::redirect_string_begin

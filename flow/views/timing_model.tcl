@@ -5,6 +5,12 @@ foreach library $::env(VIEWS_LIBS) {
 }
 read_db $::env(VIEWS_DB)
 
+# the timer's own settings that make it read cells as sign-off does, from the
+# tools' hook when the make include names one
+if {[info exists ::env(VIEWS_TIMER_HOOK)] && $::env(VIEWS_TIMER_HOOK) ne ""} {
+  source $::env(VIEWS_TIMER_HOOK)
+}
+
 # functional constraints without the port drivers
 # a driving cell on the clock port would enter every arc of the model, so
 # the top's own drivers count once
