@@ -26,6 +26,8 @@ VIEWS_SPEFS := $(foreach corner,SS TT FF,$(VIEWS)/spef/spray_pa_$(corner).spef)
 VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/sdc/spray_pa_$(mode)_$(corner).sdc))
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/liberty/spray_pa_$(corner).lib)
 VIEWS_SCRIPTS := $(wildcard flow/views/*.tcl)
+# the timer reads cells arc by arc, as sign-off does (tools/views_timer.tcl)
+VIEWS_TIMER_HOOK := $(CURDIR)/tools/views_timer.tcl
 
 .PHONY: views views-check views-check-selftest views-clean
 
@@ -65,9 +67,10 @@ $(VIEWS)/sdc/spray_pa_%.sdc: $(VIEWS)/spef/spray_pa_SS.spef $(VIEWS)/spef/spray_
 	  $(LAYOUT_EXE) -exit flow/views/constraints.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 
 # timing models, one corner a session
-$(VIEWS)/liberty/spray_pa_%.lib: $(VIEWS)/sdc/spray_pa_func_%.sdc $(VIEWS)/spef/spray_pa_%.spef flow/views/timing_model.tcl
+$(VIEWS)/liberty/spray_pa_%.lib: $(VIEWS)/sdc/spray_pa_func_%.sdc $(VIEWS)/spef/spray_pa_%.spef flow/views/timing_model.tcl $(VIEWS_TIMER_HOOK)
 	mkdir -p $(@D)
 	VIEWS_CORNER=$* VIEWS_LIBS='$(call views_libs,$*)' VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$< VIEWS_SPEF=$(VIEWS)/spef/spray_pa_$*.spef VIEWS_LIBERTY=$@ \
+	  VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) \
 	  $(LAYOUT_EXE) -exit flow/views/timing_model.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
 
 # read-back of the hand-off netlist, SPEF and SDC in a fresh timer session a
@@ -91,11 +94,11 @@ $(VIEWS_CHECK)/liberty/%.lib: $(VIEWS_LIB_DIR)/%.lib
 	sed -e '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
 	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $@)
 
-$(VIEWS_CHECK)/%.txt: $(VIEWS_CHECK_SDC_DIR)/spray_pa_%.sdc $(VIEWS_NETLIST) $(VIEWS_SPEFS) flow/views/readback.tcl \
+$(VIEWS_CHECK)/%.txt: $(VIEWS_CHECK_SDC_DIR)/spray_pa_%.sdc $(VIEWS_NETLIST) $(VIEWS_SPEFS) flow/views/readback.tcl $(VIEWS_TIMER_HOOK) \
   $(foreach corner,$(VIEWS_CORNERS),$(filter $(VIEWS_CHECK)/%,$(call views_check_libs,$(corner))))
 	mkdir -p $(@D)
 	rm -f $@
-	VIEWS_LIBS='$(call views_check_libs,$(call corner_of,$*))' VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$< \
+	VIEWS_LIBS='$(call views_check_libs,$(call corner_of,$*))' VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$< VIEWS_TIMER_HOOK=$(VIEWS_TIMER_HOOK) \
 	  VIEWS_SPEF=$(VIEWS)/spef/spray_pa_$(call corner_of,$*).spef VIEWS_RESULT=$@ \
 	  $(LAYOUT_EXE) -exit flow/views/readback.tcl > $(VIEWS_CHECK)/$*.log 2>&1 || { tail -20 $(VIEWS_CHECK)/$*.log; exit 1; }
 
