@@ -32,8 +32,10 @@ help:
 	@echo "make views-check the views read back in the timer, against sign-off's slack"
 	@echo "make views-check-selftest  the read-back on an SDC with an unknown port"
 	@echo "make pin-orders  doc/pins/ from the final DEF"
-	@echo "make signoff     the layout from a clean build, the whole sign-off run and the own checks"
-	@echo "make layout-drc  the flow's rule deck over the whole final GDS"
+	@echo "make signoff     the layout from a clean build, the whole sign-off run, the own checks and views-check"
+	@echo "make signoff SIGNOFF_FLAGS=--release  the same as the release run, with nothing open"
+	@echo "make layout-drc  the flow's rule deck over the whole final GDS, in windows side by side (DRC_JOBS)"
+	@echo "make layout-drc-selftest  the same stage on a GDS with one M6 plate too wide"
 	@echo "make own-checks  the project's own checks on the final layout"
 	@echo "make own-checks-selftest  the same checks on their bad inputs"
 
@@ -58,15 +60,19 @@ pin-orders:
 
 # the whole sign-off: layout from a clean build to GDS, every check of the
 # sign-off command in every mode and corner with the flow's rule deck over the
-# whole GDS beside it, then the project's own checks
+# whole GDS beside it, then the project's own checks and the hand-off views
+# read back against sign-off's figures; SIGNOFF_FLAGS=--release
+# makes it the release run, at which no item may be open
+SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(MAKE) layout
 	mkdir -p build
 	$(MAKE) layout-drc > build/layout-drc.log 2>&1 & drc=$$!; \
-	  signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  signoff run $(CONFIG) -j 4 --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  wait $$drc || status=1; tail -40 build/layout-drc.log; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) views-check || status=1; exit $$status
 
 # protocol models, outside continuous integration; the count unit runs in full
 # with evictions at once, and on a bounded depth with evictions held back, and
