@@ -33,7 +33,7 @@ help:
 	@echo "make views-check-selftest  the read-back on an SDC with an unknown port"
 	@echo "make pin-orders  doc/pins/ from the final DEF"
 	@echo "make signoff     the layout from a clean build, the whole sign-off run, the own checks and views-check"
-	@echo "make signoff SIGNOFF_FLAGS=--release  the same as the release run, with nothing open"
+	@echo "make signoff SIGNOFF_FLAGS=--release  the same as the release run: nothing open, figures against the record"
 	@echo "make layout-drc  the flow's rule deck over the whole final GDS, in windows side by side (DRC_JOBS)"
 	@echo "make layout-drc-selftest  the same stage on a GDS with one M6 plate too wide"
 	@echo "make own-checks  the project's own checks on the final layout"
@@ -61,15 +61,16 @@ pin-orders:
 # the whole sign-off: layout from a clean build to GDS, every check of the
 # sign-off command in every mode and corner with the flow's rule deck over the
 # whole GDS beside it, then the project's own checks and the hand-off views
-# read back against sign-off's figures; SIGNOFF_FLAGS=--release
-# makes it the release run, at which no item may be open
-SIGNOFF_FLAGS ?=
+# read back against sign-off's figures; the run renews runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release makes it the release run instead, at which no item
+# may be open and the figures are compared with that record
+SIGNOFF_FLAGS ?= --record
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(MAKE) layout
 	mkdir -p build
 	$(MAKE) layout-drc > build/layout-drc.log 2>&1 & drc=$$!; \
-	  signoff run $(CONFIG) -j 4 --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  wait $$drc || status=1; tail -40 build/layout-drc.log; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) views-check || status=1; exit $$status
