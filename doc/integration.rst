@@ -20,8 +20,8 @@ six not applicable to the block (frozen, antenna, rebuilt, levels, faults and
 record). The misses of layout-01 are closed in layout-03. These were the
 static IR drop of VSS, two DRC rules at the power grid's via stacks, the scan
 ports without a budget, the SRAM clock lead and the SRAM hold margin. The
-flow's own DRC deck has not yet been run to its end over the whole die (see
-What was not checked).
+flow's own DRC deck, run over the whole die in 68 windows side by side (run
+drc-01), found no marker of a judged rule.
 
 
 Outline
@@ -497,7 +497,7 @@ layout run. Each view is read back in a fresh timing session, and the
 figures of that check are entered in the table below for the run named
 there. The views of layout-03 are built, each in its own folder of the
 build (``gds``, ``lef``, ``liberty``, ``verilog``, ``spef`` and ``sdc``).
-The record views-01 gives how they were made and checked.
+The records views-01 and views-02 give how they were made and checked.
 
 .. list-table:: Hand-off views (layout-03)
    :header-rows: 1
@@ -539,7 +539,7 @@ The record views-01 gives how they were made and checked.
      - chip timing, budgets
      - ``spray_pa_func_SS.sdc`` and five more, 4 to 6 kB each
 
-.. list-table:: Read-back of the views against signoff-02, worst slack (ps)
+.. list-table:: Read-back of the views against sign-off, worst slack (ps)
    :header-rows: 1
    :widths: 22 16 16 16 16 14
 
@@ -554,28 +554,31 @@ The record views-01 gives how they were made and checked.
      - +26.5
      - +9.6
      - +9.4
-     - views-01
+     - views-02
    * - ``mbist``
      - +23.0
      - +26.5
      - +9.6
      - +9.4
-     - views-01
+     - views-02
    * - ``shift``
-     - +171.1
+     - +187.9
      - +193.2
      - +9.6
      - +9.4
-     - views-01
+     - views-02
 
 Each SDC was read in a session of its own on the hand-off netlist and SPEF,
 with no unmatched object and no unconstrained endpoint. Every figure is
-within 3.5 ps of sign-off's except setup in ``shift`` at SS, which is 22.1 ps
-lower on the register bridge's ``reg_clk`` to ``core_clk`` path, beyond the
-check's 15 ps tolerance. The hand-off SPEF comes from the router's extraction
-and sign-off extracts with its own, and the two differ most on that long
-path. The Liberty models, the LEF abstract and the GDS were not read back
-into a parent design.
+within 5.3 ps of sign-off's, inside the check's 15 ps tolerance. The
+read-back and the Liberty models time each arc of a cell alone, as sign-off
+does: where two inputs of a cell carry one net, the router's timer would
+otherwise let them switch together, which read the register bridge's
+crossing path in ``shift`` 17 ps later (views-01 missed by 22.1 ps there;
+the record views-02 gives the cause). The hand-off SPEF comes from the
+router's extraction and sign-off extracts with its own; the two differ by
+some 5 ps on that path. The Liberty models, the LEF abstract and the GDS
+were not read back into a parent design.
 
 
 What was not checked
@@ -591,10 +594,10 @@ used at every corner with a 10% derate.
 - Power and IR drop at the SS corner. Both were computed at TT and 0.7 V.
 - Glitch power, because the activity comes from a simulation without delays.
 - DRC beyond the flow's deck, which is the only one for ASAP7.
-- The flow's own DRC deck over the whole die. Sign-off ran the deck on 182 of
-  the die's 910 windows and found no judged marker. The whole-die run in deep
-  mode was stopped after 2 h 7 min at line 186 of the deck's 561, and a tiled
-  run had not finished when this document was written.
+- The flow's own DRC deck in its deep mode over the whole die as one piece.
+  The whole die was checked flat in 68 windows, each with a 2 um border
+  (run drc-01): no judged marker, 279,532 markers of stock rules. A rule
+  that reaches farther than 2 um sees only its window and border there.
 - LVS, for which ASAP7 has no deck. Sign-off traced the metal to the pins.
 - Antenna rules, which ASAP7 does not have.
 - Scan capture (``scan_en`` at 0 with ``test_mode`` at 1), the switching of

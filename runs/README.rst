@@ -12,8 +12,11 @@ whole sign-off run, whose timing is by extracted parasitics in every mode.
 project's own checks seen to fail on bad inputs, ``mutants-01`` analyses
 the survivors of the mutant check, and ``cells-layout-01`` breaks the cell
 growth of layout-01 down by origin. ``synth-reads`` records the RTL change
-that keeps every array read in range, and ``views-01`` the hand-off views of
-layout-03 and their read-back. ``spray_pa_density.png`` shows the routed
+that keeps every array read in range, ``views-01`` the hand-off views of
+layout-03 and their read-back, ``views-02`` the read-back with the timer
+reading each cell arc by arc, and ``drc-01`` the flow's rule deck over the
+whole die of layout-03 in windows side by side. ``release-01`` is the release
+run, from a clean checkout, on the same layout as layout-03. ``spray_pa_density.png`` shows the routed
 wire by layer and the global route's overflow of layout-03, the closing run.
 
 .. list-table::
@@ -183,4 +186,15 @@ wire by layer and the global route's overflow of layout-03, the closing run.
      - +9.4 (sign-off, FF)
      - 2.7% of die
      - 0 (router), 0 (sign-off sample)
+     - 49.4% utilized
+   * - `release-01 <release-01.rst>`_
+     - 4895d39 (layout-03's sources)
+     - GDS, release run SIGNOFF PASS
+     - 129,608 logic cells
+     - 10,970
+     - +26.5 (sign-off, SS func)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 2.7% of die
+     - 0 (router), 0 (sign-off sample), 0 judged on the whole die
      - 49.4% utilized

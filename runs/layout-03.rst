@@ -153,3 +153,5 @@ sign-off in its deep mode and had reached line 186 of the deck's 561 after
 2 hours 7 minutes (22 GB). It was stopped when sign-off ended, so
 ``make signoff`` exited with an error, and no whole-die count exists for this
 run. Sign-off's own DRC check passed on the 182 windows it drew.
+The same layout was later checked over the whole die in windows (drc-01,
+release-01): no judged marker.

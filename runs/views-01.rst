@@ -53,3 +53,5 @@ and +176.2 ps (shift) of setup, so the timer and the parasitics together, not
 the SDC alone, make the difference, and it was not traced further. The check
 stays failing and is listed in ``signoff/pending``. The Liberty models were
 not read back into a parent design.
+
+The cause was traced later, and the check passes since (views-02).
