@@ -60,3 +60,14 @@ name = "scan_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# release 1.2: standard-cell power on the workload at least 5% under release
+# 1.1's 59.96 mW (runs/power-01.rst), and the whole block under its 167.9 mW
+# less 3 mW
+[[goal]]
+figure = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 56.9
+
+[[goal]]
+figure = "power_mw"
+max = 164.9

@@ -12,10 +12,12 @@ foreach {key value} $argv {
   dict set options $key $value
 }
 # the lead is the specification's target at SS, where its targets are set;
-# FF is reported; skew and insertion at the port registers are figures only,
-# since sign-off holds the port registers to their mean arrival
+# FF is reported; the skew at the port registers is a figure only, since
+# sign-off holds the port registers to their mean arrival; release 1.2 holds
+# the mean core_clk insertion at the port registers at SS to 365 ps
 set advance_range {40.0 80.0}
 set advance_corner SS
+set insertion_limit {core_clk SS 365.0}
 set def [dict get $options -def]
 set out [dict get $options -out]
 set session [file join [file dirname [info script]] clock_insertion_session.tcl]
@@ -80,6 +82,13 @@ foreach corner [dict get $options -corners] {
         }
         puts $report [format "%s %s port registers: %d, insertion delay %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps" $corner $clock $count $first $mean $last $skew]
         lappend skews [list $skew "$clock $corner"]
+        lassign $insertion_limit limit_clock limit_corner limit
+        if {$clock eq $limit_clock && $corner eq $limit_corner} {
+          set insertion $mean
+          if {$mean > $limit} {
+            lappend misses [format "%s %s mean insertion at the port registers %.1f ps, over %.0f ps" $corner $clock $mean $limit]
+          }
+        }
       }
       sram {
         lassign $fields kind pin count advance macro_arrival driver_mean
@@ -122,7 +131,12 @@ if {![llength $advances] || ![llength $skews]} {
 set advances [lsort -real -index 0 $advances]
 set skews [lsort -real -index 0 $skews]
 set outside [llength [lsearch -all -glob $misses "*advance*"]]
-puts [format "clock_insertion SRAM clock advance %.1f to %.1f ps at SS (%d of %d outside %.0f to %.0f ps), port-register skew %.1f ps worst (%s), %d misses (%d s)" \
+if {![info exists insertion]} {
+  puts "clock_insertion figures not computed: no [lindex $insertion_limit 0] port registers at [lindex $insertion_limit 1] ($seconds s)"
+  exit 1
+}
+puts [format "clock_insertion SRAM clock advance %.1f to %.1f ps at SS (%d of %d outside %.0f to %.0f ps), %s mean insertion at the port registers %.1f ps at %s (at most %.0f), port-register skew %.1f ps worst (%s), %d misses (%d s)" \
   [lindex $advances 0 0] [lindex $advances end 0] $outside [llength $advances] {*}$advance_range \
+  [lindex $insertion_limit 0] $insertion [lindex $insertion_limit 1] [lindex $insertion_limit 2] \
   [lindex $skews end 0] [lindex $skews end 1] [llength $misses] $seconds]
 exit [expr {[llength $misses] || [llength $failed_sessions]}]

@@ -16,6 +16,7 @@ CHECKS = [
     ("slvt_share", "{python} {folder}/slvt_share.py {def}"),
     ("utilization", "{python} {folder}/utilization.py {def} --config flow/config.mk"),
     ("sram_paths", "tclsh {folder}/sram_paths.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/sram_paths -jobs {threads}"),
+    ("cell_budget", "{python} {folder}/cell_budget.py {netlist} {def}"),
     ("clock_insertion", "tclsh {folder}/clock_insertion.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/clock_insertion"),
     ("reset_unknown", "make --no-print-directory reset-unknown RESET_UNKNOWN_DIR={work}/reset_unknown"),
     ("reset_unknown_netlist", "make --no-print-directory reset-unknown RESET_UNKNOWN_DIR={work}/reset_unknown NETLIST={netlist}"),
@@ -39,6 +40,9 @@ SELFTEST = [
     ("slvt_share", {"def": CASES + "/slvt_heavy.def"}, "over 35%"),
     ("utilization", {"def": CASES + "/good.def"}, None),
     ("utilization", {"def": CASES + "/narrow_core.def"}, "differs from CORE_AREA"),
+    ("cell_budget", {"netlist": CASES + "/holds_few.v", "def": CASES + "/holds_few.def"}, None),
+    ("cell_budget", {"netlist": CASES + "/holds_scan.v", "def": CASES + "/holds_scan.def"}, "501 hold buffers on scan inputs, over 500"),
+    ("cell_budget", {"netlist": CASES + "/holds_few.v", "def": CASES + "/good.def"}, "not in the DEF"),
 ]
 
 

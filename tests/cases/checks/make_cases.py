@@ -109,6 +109,30 @@ PHYSICAL = [("tap_%d" % index, "TAPCELL_ASAP7_75t_SL") for index in range(4)] + 
 MACRO = [("u_table.u_macro", "fakeregfile_64x64")]
 
 
+def padded(scan_holds):
+    # two scan flops and a port register: scan_holds hold buffers in series
+    # between the first flop's QN and the second's SI, and one on a data input
+    body = []
+    components = []
+
+    def place(master, name, pins):
+        body.append(" %s %s (%s);" % (master, name, ", ".join(".%s(%s)" % pin for pin in pins)))
+        components.append((name, master))
+
+    place("SDFHx1_ASAP7_75t_R", "flop_0", [("QN", "q_0"), ("D", "din"), ("SE", "scan_en"), ("SI", "scan_in"), ("CLK", "core_clk")])
+    previous = "q_0"
+    for index in range(scan_holds):
+        place("HB1xp67_ASAP7_75t_R", "hold%d" % index, [("Y", "scan_%d" % index), ("A", previous)])
+        previous = "scan_%d" % index
+    place("HB1xp67_ASAP7_75t_R", "hold%d" % scan_holds, [("Y", "din_held"), ("A", "q_0")])
+    place("SDFHx1_ASAP7_75t_R", "flop_1", [("QN", "scan_out"), ("D", "din_held"), ("SE", "scan_en"), ("SI", previous), ("CLK", "core_clk")])
+    lines = ["// %s" % NOTE, "module spray_pa (core_clk, din, scan_en, scan_in, scan_out);",
+             " input core_clk;", " input din;", " input scan_en;", " input scan_in;", " output scan_out;"]
+    lines += body
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", placed_def(CORE_ROWS, components + PHYSICAL)
+
+
 def main():
     # the chain list as the layout reports it, with two flops of chain 1 swapped
     order = []
@@ -130,6 +154,9 @@ def main():
         "good.def": placed_def(CORE_ROWS, LOGIC[:4] + PHYSICAL + MACRO),
         "narrow_core.def": placed_def(NARROW_ROWS, LOGIC[:1] + MACRO),
     }
+    # hold buffers on scan inputs: 40 pass the budget of 500, 501 break it
+    cases["holds_few.v"], cases["holds_few.def"] = padded(40)
+    cases["holds_scan.v"], cases["holds_scan.def"] = padded(501)
     for name, text in cases.items():
         with open(os.path.join(FOLDER, name), "w") as file:
             file.write(text)

@@ -15,6 +15,7 @@ set cases [list \
   sram_paths fail [list tclsh scripts/checks/sram_paths.tcl -def $out/tiny_sram.def -mode func=$cases_dir/early_macro_clock.sdc -out $out/sram_bad -jobs 2] \
   clock_insertion pass [list tclsh scripts/checks/clock_insertion.tcl -def $out/tiny_sram.def -sdc $cases_dir/tiny_sram.sdc -out $out/clock_good {*}$tiny_options] \
   clock_insertion fail [list tclsh scripts/checks/clock_insertion.tcl -def $out/late_registers.def -sdc $cases_dir/tiny_sram.sdc -out $out/clock_bad {*}$tiny_options] \
+  clock_insertion fail [list tclsh scripts/checks/clock_insertion.tcl -def $out/tiny_sram.def -sdc $cases_dir/late_tree.sdc -out $out/clock_late {*}$tiny_options] \
   reset_unknown pass [list make --no-print-directory reset-unknown RESET_UNKNOWN_DIR=$out/reset_unknown] \
   reset_unknown_netlist fail [list make --no-print-directory reset-unknown NETLIST=$cases_dir/unknown_ready_netlist.v RESET_UNKNOWN_DIR=$out/reset_unknown]]
 
