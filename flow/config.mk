@@ -47,10 +47,13 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree
 # the macros lead the registers on one tree, and
-# the constraints are read again once the tree is built
+# the constraints are read again once the tree is built; the tree's cells
+# come from the super-low threshold library and its leaves drive up to 32
+# sinks within 60 um, which took the insertion from 488 to under 300 ps on
+# the same placement (runs/tree-01.rst)
 export LAYOUT_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
-export CTS_ARGS = -max_skew 25 -apply_ndr half -latency_as_skew
+export CTS_ARGS = -max_skew 25 -apply_ndr half -latency_as_skew -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 -sink_clustering_size 32 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] hold_cell.tcl]
 
 # after the tree
 # the tree is built, so the port budgets now count from the mean register
@@ -9,6 +10,17 @@ read_sdc $::env(LAYOUT_SDC)
 ::sram_hold_target
 estimate_parasitics -placement
 ::macro_clock_lead
+
+# scan chains in tree order (SCAN_REORDER=0 keeps the order by location,
+# for comparison)
+source [file join [file dirname [info script]] scan_reorder.tcl]
+if {![info exists ::env(SCAN_REORDER)] || $::env(SCAN_REORDER)} {
+  ::scan_reorder::run
+}
+
+# hold paths before repair, by origin, after the setup repair
+source [file join [file dirname [info script]] hold_probe.tcl]
+set ::hold_probe_stage cts
 
 # repair
 ::hold_macro_clock_leaves 1

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] hold_cell.tcl]
 set_propagated_clock [all_clocks]
 ::sram_hold_target
 define_process_corner -ext_model_index 0 X
@@ -49,7 +50,8 @@ foreach inst [$block getInsts] {
 # every net whose wires must go
 ::hold_macro_clock_leaves 1
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+::hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # placement of new and resized cells alone
 set locked {}
