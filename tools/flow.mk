@@ -13,12 +13,14 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/spray_pa/base
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SOURCES ?=
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SCRIPTS := flow/config.mk flow/south_pins.txt $(wildcard flow/*.tcl)
+# the router's own options, which the layout's scripts source
+LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+LAYOUT_SCRIPTS := flow/config.mk flow/south_pins.txt $(wildcard flow/*.tcl) tools/layout_hooks.tcl
 
 # the platform's list, with flops that have no scan twin or another threshold
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_75t_R DFFHQN*_75t_SL
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS := LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
