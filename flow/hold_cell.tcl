@@ -4,11 +4,16 @@
 # on M1 as those of the other buffers (the router reached all of them in
 # runs/hold-01.rst). The platform's list keeps the *xp* cells out of every
 # other step. Setup repair comes first with the whole list, then hold repair
-# with no other buffer to choose from; it pads only the ends that miss the
-# margin, since by default it also pads ends that meet it, and spent over a
-# thousand cells on global routes that way (runs/hold-01.rst). HOLD_CELL
-# names another cell, or none for the repair's own choice.
+# with no other buffer to choose from, and with the router's options from
+# LAYOUT_HOOKS (there: pad only the ends that miss the margin, as the
+# repair by default also padded ends that met it, over a thousand cells on
+# global routes; runs/hold-01.rst). HOLD_CELL names another cell, or none
+# for the repair's own choice.
 set ::hold_cell HB1xp67_ASAP7_75t_R
+set ::hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 if {[info exists ::env(HOLD_CELL)]} {
   set ::hold_cell $::env(HOLD_CELL)
 }
@@ -28,13 +33,13 @@ proc ::hold_cell_buffers {} {
 # runs a hold repair (its arguments) with the hold cell as the only buffer
 proc ::hold_repair {args} {
   if {$::hold_cell eq ""} {
-    repair_timing -hold -hold_missed_only {*}$args
+    repair_timing -hold {*}$::hold_repair_options {*}$args
     return
   }
   set others [::hold_cell_buffers]
   set_dont_use $others
   unset_dont_use [get_lib_cells */$::hold_cell]
-  set status [catch {repair_timing -hold -hold_missed_only {*}$args} message]
+  set status [catch {repair_timing -hold {*}$::hold_repair_options {*}$args} message]
   unset_dont_use $others
   set_dont_use [get_lib_cells */$::hold_cell]
   if {[info exists ::env(DONT_USE_CELLS)]} {
