@@ -31,8 +31,52 @@ if {$low < $lead_min || $high > $lead_max} {
   utl::warn FLW 61 [format "macro clock lead %.1f to %.1f ps is outside %d to %d ps" $low $high $lead_min $lead_max]
 }
 
-if {$setup >= 0 && $hold >= 0} {
-  utl::info FLW 62 "no setup or hold miss left, the routed design stays as it is"
+# slew against the limits less ECO_SLEW_MARGIN percent: on layout-04
+# sign-off's extraction put one pin 11 ps over its limit of 320 ps (the
+# kit's limit on every pin) where this extraction read it under
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set slew_limit 320.0
+set_max_transition [expr {$slew_limit * (1 - $slew_margin / 100.0)}] [current_design]
+set slews [sta::max_slew_violation_count]
+set_max_transition $slew_limit [current_design]
+utl::info FLW 64 "$slews pins over the slew limit less $slew_margin%"
+
+# setup against ECO_SETUP_MARGIN ps: on layout-04 sign-off's extraction read
+# the worst setup path 3.9 ps worse than this extraction (+1.8 against
+# +5.7 ps at SS)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+
+# clock tree cells stacked in neighbouring rows draw their current from the
+# same stretch of rail: on layout-04 two leaf drivers of 24 uW each, one
+# above the other at a row's end, made sign-off's worst static drop on VDD
+# (3.26%, where one such cell had made 2.11% on layout-03). The second cell
+# of each such pair moves ECO_CLOCK_SPREAD um along its row, away from the
+# row's nearer end.
+set spread [expr {[info exists ::env(ECO_CLOCK_SPREAD)] ? $::env(ECO_CLOCK_SPREAD) : 6.0}]
+set units [$block getDbUnitsPerMicron]
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend tree_cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+}
+set tree_cells [lsort -real -index 1 $tree_cells]
+set stacked {}
+for {set i 0} {$i < [llength $tree_cells]} {incr i} {
+  lassign [lindex $tree_cells $i] inst x y
+  for {set j [expr {$i + 1}]} {$j < [llength $tree_cells]} {incr j} {
+    lassign [lindex $tree_cells $j] other other_x other_y
+    if {$other_x - $x > 1.5} break
+    if {abs($other_y - $y) < 0.6 && $other ni $stacked && $inst ni $stacked} {
+      lappend stacked $other
+    }
+  }
+}
+utl::info FLW 65 "[llength $stacked] clock tree cells stacked on a neighbour"
+
+if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked]} {
+  utl::info FLW 62 "no setup, hold or slew miss left, the routed design stays as it is"
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
@@ -45,13 +89,41 @@ foreach inst [$block getInsts] {
     [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
 }
 
+# stacked clock tree cells move along their rows, away from the nearer end;
+# the legalizer below finds each its place
+foreach inst $stacked {
+  set box [$inst getBBox]
+  set row_box ""
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMin] <= [$box yMin] && [$box yMin] < [$rb yMax] && [$rb xMin] <= [$box xMin] && [$box xMax] <= [$rb xMax]} {
+      set row_box $rb
+      break
+    }
+  }
+  set step [expr {round($spread * $units)}]
+  if {$row_box ne "" && [$box xMin] - [$row_box xMin] < [$row_box xMax] - [$box xMax]} {
+    set dx $step
+  } else {
+    set dx [expr {-$step}]
+  }
+  lassign [$inst getLocation] lx ly
+  $inst setLocation [expr {$lx + $dx}] $ly
+  utl::info FLW 66 [format "%s moves %.1f um" [$inst getName] [expr {$dx / double($units)}]]
+}
+
 # repair
 # pins keep their nets and no gate is copied, so that the changed cells name
 # every net whose wires must go
 ::hold_macro_clock_leaves 1
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-::hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+if {$slews} {
+  repair_design -slew_margin $slew_margin -verbose
+}
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# hold only where it is missed: the margin of the earlier repairs would pad
+# every end that the routes left under it
+::hold_repair -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # placement of new and resized cells alone
 set locked {}
