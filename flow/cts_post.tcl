@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] hold_cell.tcl]
 # the tree is built, so the port budgets now count from the mean register
 # clock arrival; the constraints are read again for that
 set_wire_rc -clock -layer M5
+# the estimates foretell extraction from the platform's rules where the
+# router offers that (LAYOUT_HOOKS), as on global routes: the repair after
+# the tree then leaves 0.5 mW less of standard-cell power (runs/power-02.rst)
+if {[info commands ::global_route_estimates] ne ""} {
+  ::global_route_estimates
+}
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 ::sram_hold_target

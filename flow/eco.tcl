@@ -81,105 +81,136 @@ if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked]}
   exit
 }
 
-# cells before the repair
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
-}
+# one round of repair on the routed database: the stacked tree cells move,
+# the slew, setup and hold repairs run on global routes, the changed cells are
+# placed again and their nets routed anew
+proc ::eco_round {stacked timing} {
+  global block spread units slews slew_margin setup_margin
+  # cells before the repair
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
+  }
 
-# stacked clock tree cells move along their rows, away from the nearer end;
-# the legalizer below finds each its place
-foreach inst $stacked {
-  set box [$inst getBBox]
-  set row_box ""
-  foreach row [$block getRows] {
-    set rb [$row getBBox]
-    if {[$rb yMin] <= [$box yMin] && [$box yMin] < [$rb yMax] && [$rb xMin] <= [$box xMin] && [$box xMax] <= [$rb xMax]} {
-      set row_box $rb
-      break
+  # stacked clock tree cells move along their rows, away from the nearer end;
+  # the legalizer below finds each its place
+  foreach inst $stacked {
+    set box [$inst getBBox]
+    set row_box ""
+    foreach row [$block getRows] {
+      set rb [$row getBBox]
+      if {[$rb yMin] <= [$box yMin] && [$box yMin] < [$rb yMax] && [$rb xMin] <= [$box xMin] && [$box xMax] <= [$rb xMax]} {
+        set row_box $rb
+        break
+      }
+    }
+    set step [expr {round($spread * $units)}]
+    if {$row_box ne "" && [$box xMin] - [$row_box xMin] < [$row_box xMax] - [$box xMax]} {
+      set dx $step
+    } else {
+      set dx [expr {-$step}]
+    }
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $dx}] $ly
+    utl::info FLW 66 [format "%s moves %.1f um" [$inst getName] [expr {$dx / double($units)}]]
+  }
+
+  # repair
+  # pins keep their nets and no gate is copied, so that the changed cells name
+  # every net whose wires must go
+  ::hold_macro_clock_leaves 1
+  global_route -start_incremental
+  if {$slews} {
+    repair_design -slew_margin $slew_margin -verbose
+  }
+  if {$timing} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  # hold only where it is missed: the margin of the earlier repairs would pad
+  # every end that the routes left under it
+  ::hold_repair -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+
+  # placement of new and resized cells alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  set step [expr {round($spread * $units)}]
-  if {$row_box ne "" && [$box xMin] - [$row_box xMin] < [$row_box xMax] - [$box xMax]} {
-    set dx $step
-  } else {
-    set dx [expr {-$step}]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  lassign [$inst getLocation] lx ly
-  $inst setLocation [expr {$lx + $dx}] $ly
-  utl::info FLW 66 [format "%s moves %.1f um" [$inst getName] [expr {$dx / double($units)}]]
-}
 
-# repair
-# pins keep their nets and no gate is copied, so that the changed cells name
-# every net whose wires must go
-::hold_macro_clock_leaves 1
-global_route -start_incremental
-if {$slews} {
-  repair_design -slew_margin $slew_margin -verbose
-}
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-# hold only where it is missed: the margin of the earlier repairs would pad
-# every end that the routes left under it
-::hold_repair -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-
-# placement of new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets of the changed cells lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed [expr {![dict exists $before $name]
-    || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-  dict unset before $name
-  if {!$changed} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # nets of the changed cells lose their wires
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![dict exists $before $name]
+      || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    dict unset before $name
+    if {!$changed} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name fields} $before {
-  foreach net_name [lindex $fields 2] {
-    if {$net_name eq ""} continue
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      dict set touched $net_name $net
+  dict for {name fields} $before {
+    foreach net_name [lindex $fields 2] {
+      if {$net_name eq ""} continue
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
     }
   }
-}
-set wires 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
+  set wires 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
   }
+  utl::info FLW 63 "[dict size $touched] nets touched by the repair, $wires wires removed"
+  global_route -end_incremental
+  ::hold_macro_clock_leaves 0
+
+  # routing
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
 }
-utl::info FLW 63 "[dict size $touched] nets touched by the repair, $wires wires removed"
-global_route -end_incremental
-::hold_macro_clock_leaves 0
 
-# routing
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# slew on the routed design after a round, against the same limit
+proc ::slews_over {} {
+  global slew_limit slew_margin
+  set_max_transition [expr {$slew_limit * (1 - $slew_margin / 100.0)}] [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition $slew_limit [current_design]
+  return $count
+}
 
+::eco_round $stacked 1
 ::routed_figures "after the repair"
+
+# a second round where the routes of the first left a pin over the slew
+# limit less the margin: on layout-05 sign-off read a buffer that the first
+# round had added 8 ps over its limit
+set slews [::slews_over]
+utl::info FLW 64 "$slews pins over the slew limit less $slew_margin% after the repair"
+if {$slews} {
+  ::eco_round {} 0
+  ::routed_figures "after the second round"
+  utl::info FLW 64 "[::slews_over] pins over the slew limit less $slew_margin% after the second round"
+}
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
