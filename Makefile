@@ -65,12 +65,14 @@ pin-orders:
 # SIGNOFF_FLAGS=--release makes it the release run instead, at which no item
 # may be open and the figures are compared with that record
 SIGNOFF_FLAGS ?= --record
+# sign-off's parallel checks; each takes up to about 6 GB
+SIGNOFF_JOBS ?= 4
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(MAKE) layout
 	mkdir -p build
 	$(MAKE) layout-drc > build/layout-drc.log 2>&1 & drc=$$!; \
-	  signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  wait $$drc || status=1; tail -40 build/layout-drc.log; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) views-check || status=1; exit $$status
