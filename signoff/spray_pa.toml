@@ -65,7 +65,8 @@ output_ns = [0.0, 0.1]
 # 1.1's 59.96 mW (runs/power-01.rst), and the whole block under its 167.9 mW
 # less 3 mW
 [[goal]]
-figure = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 56.9
 
 [[goal]]
