@@ -16,8 +16,19 @@ that keeps every array read in range, ``views-01`` the hand-off views of
 layout-03 and their read-back, ``views-02`` the read-back with the timer
 reading each cell arc by arc, and ``drc-01`` the flow's rule deck over the
 whole die of layout-03 in windows side by side. ``release-01`` is the release
-run, from a clean checkout, on the same layout as layout-03. ``spray_pa_density.png`` shows the routed
-wire by layer and the global route's overflow of layout-03, the closing run.
+run, from a clean checkout, on the same layout as layout-03.
+
+Release 1.2's work on power and area: ``power-01`` measures release 1.1's
+power by kind of cell, unit and register group; ``clock-01`` traces the
+growth of the clock insertion from layout-01 to layout-03; ``tree-01``
+compares clock trees at the tree step and routed; ``hold-01`` reads the hold
+paths before repair and what pads them; ``power-02`` follows the power from
+trial to trial, with an RTL clock gate that was tried and taken back;
+layout-04 to layout-06 are the layouts of the new flow, and ``signoff-03``
+the whole sign-off run on layout-06 with the whole-die deck and the own
+checks. No release run has been made of it yet. ``spray_pa_density.png``
+shows the routed wire by layer and the global route's overflow of layout-03,
+the closing run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +209,36 @@ wire by layer and the global route's overflow of layout-03, the closing run.
      - 2.7% of die
      - 0 (router), 0 (sign-off sample), 0 judged on the whole die
      - 49.4% utilized
+   * - `layout-04 <layout-04.rst>`_
+     - a9794af (release 1.1's RTL)
+     - GDS, sign-off run stopped at 45 min
+     - 116,905 logic cells
+     - 10,970
+     - +1.8 (sign-off, SS func)
+     - 0
+     - +7.3 (sign-off, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `layout-05 <layout-05.rst>`_
+     - d4094ec (release 1.1's RTL)
+     - GDS, sign-off run stopped at 55 min
+     - not recorded
+     - 10,970
+     - +7.4 (sign-off, SS func)
+     - 0
+     - +4.0 (sign-off, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `layout-06 <layout-06.rst>`_, `signoff-03 <signoff-03.rst>`_
+     - f1b1a00 (release 1.1's RTL)
+     - GDS, whole sign-off run (FAIL on the goals' configuration alone)
+     - 118,359 logic cells
+     - 10,970
+     - +22.8 (sign-off, SS func)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 2.7% of die
+     - 0 (router), 0 (sign-off sample), 0 judged on the whole die
+     - 47.7% utilized
