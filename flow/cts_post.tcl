@@ -11,6 +11,12 @@ set_wire_rc -clock -layer M5
 if {[info commands ::global_route_estimates] ne ""} {
   ::global_route_estimates
 }
+# stacked tree cells move apart before the repairs, which then time the
+# moved tree; moved after routing, on layout-07, they cost 41 ps of setup that
+# the repair on global routes had not seen
+source [file join [file dirname [info script]] clock_spread.tcl]
+::clock_spread::run
+
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 ::sram_hold_target

@@ -12,3 +12,32 @@ if {[llength $macro_clocks] != 24} {
   utl::error FLW 20 "[llength $macro_clocks] macro clock pins found, 24 expected"
 }
 set_clock_latency -62 $macro_clocks
+
+# clock gates at the tree's threshold (CLOCK_GATE_VT=SL)
+# The design's clock gates come as ICGx1 at the regular threshold, and the
+# tree's buffers at the super-low one. The builder balances the gated
+# branches at SS; at FF the regular-threshold gate gains more than the
+# buffers, and on layout-08 the gated port registers arrived up to 17 ps
+# before the others there (they lay within 10 ps at SS). With the gates at
+# the super-low threshold, layout-09's port registers spanned 13.5 ps at FF
+# against 27.1, but the builder made a tree 88 ps later (378 ps at the port
+# registers, over the 365 ps target), as it did on layout-07 for a 4 ps
+# change of the macro lead; so the gates stay at the regular threshold by
+# default until the builder's deep trees are understood.
+set gate_vt [expr {[info exists ::env(CLOCK_GATE_VT)] ? $::env(CLOCK_GATE_VT) : "R"}]
+if {$gate_vt ne "R"} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_R$} $name -> base]} {
+      set master [$db findMaster ${base}_ASAP7_75t_$gate_vt]
+      if {$master eq "NULL"} {
+        utl::error FLW 24 "no ${base}_ASAP7_75t_$gate_vt for [$inst getName]"
+      }
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  utl::info FLW 25 "$swapped clock gates at the $gate_vt threshold"
+}

@@ -18,9 +18,10 @@ proc ::routed_figures {label} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set sram [::sram_hold_worst]
+  set sram_setup [::sram_hold_worst max]
   lassign [dict get [::macro_clock_lead] slow] low high
-  utl::info FLW 60 [format "%s: setup %.1f ps, hold %.1f ps, sram input hold %.1f ps, macro clock lead %.1f to %.1f ps at slow" \
-    $label $setup $hold $sram $low $high]
+  utl::info FLW 60 [format "%s: setup %.1f ps, hold %.1f ps, sram input hold %.1f ps, setup %.1f ps, macro clock lead %.1f to %.1f ps at slow" \
+    $label $setup $hold $sram $sram_setup $low $high]
   return [list $setup $hold $low $high]
 }
 lassign [::routed_figures "routed"] setup hold low high
@@ -46,34 +47,17 @@ utl::info FLW 64 "$slews pins over the slew limit less $slew_margin%"
 # +5.7 ps at SS)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 
-# clock tree cells stacked in neighbouring rows draw their current from the
-# same stretch of rail: on layout-04 two leaf drivers of 24 uW each, one
-# above the other at a row's end, made sign-off's worst static drop on VDD
-# (3.26%, where one such cell had made 2.11% on layout-03). The second cell
-# of each such pair moves ECO_CLOCK_SPREAD um along its row, away from the
-# row's nearer end.
-set spread [expr {[info exists ::env(ECO_CLOCK_SPREAD)] ? $::env(ECO_CLOCK_SPREAD) : 6.0}]
-set units [$block getDbUnitsPerMicron]
-set tree_cells {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend tree_cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-  }
-}
-set tree_cells [lsort -real -index 1 $tree_cells]
-set stacked {}
-for {set i 0} {$i < [llength $tree_cells]} {incr i} {
-  lassign [lindex $tree_cells $i] inst x y
-  for {set j [expr {$i + 1}]} {$j < [llength $tree_cells]} {incr j} {
-    lassign [lindex $tree_cells $j] other other_x other_y
-    if {$other_x - $x > 1.5} break
-    if {abs($other_y - $y) < 0.6 && $other ni $stacked && $inst ni $stacked} {
-      lappend stacked $other
-    }
-  }
-}
+# clock tree cells stacked in neighbouring rows: the tree's step moves them
+# apart (clock_spread.tcl); the repairs since may have stacked others, which
+# are counted here. They move only where ECO_CLOCK_SPREAD is 1: moved on the
+# routed database, on layout-07, they cost 41 ps of setup and 30 ps of hold
+# that the repair on global routes had not seen.
+source [file join [file dirname [info script]] clock_spread.tcl]
+set stacked [::clock_spread::stacked]
 utl::info FLW 65 "[llength $stacked] clock tree cells stacked on a neighbour"
+if {![info exists ::env(ECO_CLOCK_SPREAD)] || !$::env(ECO_CLOCK_SPREAD)} {
+  set stacked {}
+}
 
 if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked]} {
   utl::info FLW 62 "no setup, hold or slew miss left, the routed design stays as it is"
@@ -85,7 +69,7 @@ if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked]}
 # the slew, setup and hold repairs run on global routes, the changed cells are
 # placed again and their nets routed anew
 proc ::eco_round {stacked timing} {
-  global block spread units slews slew_margin setup_margin
+  global block units slews slew_margin setup_margin
   # cells before the repair
   remove_fillers
   set before {}
@@ -96,26 +80,7 @@ proc ::eco_round {stacked timing} {
 
   # stacked clock tree cells move along their rows, away from the nearer end;
   # the legalizer below finds each its place
-  foreach inst $stacked {
-    set box [$inst getBBox]
-    set row_box ""
-    foreach row [$block getRows] {
-      set rb [$row getBBox]
-      if {[$rb yMin] <= [$box yMin] && [$box yMin] < [$rb yMax] && [$rb xMin] <= [$box xMin] && [$box xMax] <= [$rb xMax]} {
-        set row_box $rb
-        break
-      }
-    }
-    set step [expr {round($spread * $units)}]
-    if {$row_box ne "" && [$box xMin] - [$row_box xMin] < [$row_box xMax] - [$box xMax]} {
-      set dx $step
-    } else {
-      set dx [expr {-$step}]
-    }
-    lassign [$inst getLocation] lx ly
-    $inst setLocation [expr {$lx + $dx}] $ly
-    utl::info FLW 66 [format "%s moves %.1f um" [$inst getName] [expr {$dx / double($units)}]]
-  }
+  ::clock_spread::move $stacked
 
   # repair
   # pins keep their nets and no gate is copied, so that the changed cells name

@@ -6,20 +6,25 @@ proc ::macro_clock_pins {} {
   get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "lib_pin_name =~ *clk"
 }
 
-# hold target of the SRAM inputs
+# hold and setup targets of the SRAM inputs
 # repair aims at HOLD_SLACK_MARGIN everywhere; the macro clock pins get the
 # SRAM slack on top of the clocks' 8 ps of hold uncertainty, so that repair
-# pads the SRAM inputs alone that much further
+# pads the SRAM inputs alone that much further. Setup likewise: on top of the
+# clocks' 25 ps, so that the repairs, which aim setup at 0, keep the SRAM
+# inputs' setup margin as well (layout-06 left 24.3 ps at one write data pin
+# without it)
 proc ::sram_hold_target {} {
   set_clock_uncertainty -hold [expr {8 + $::sram_slack}] [::macro_clock_pins]
+  set_clock_uncertainty -setup [expr {25 + $::sram_slack}] [::macro_clock_pins]
 }
 
-# worst hold slack at the SRAM inputs, against the sign-off uncertainty
-proc ::sram_hold_worst {} {
+# worst hold (or, with "max", setup) slack at the SRAM inputs, against the
+# sign-off uncertainty
+proc ::sram_hold_worst {{check min}} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"] {
     if {[sta::is_clock $pin]} continue
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin slack_$check]
     if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e29} {
       set worst [expr {min($worst, $slack + $::sram_slack)}]
     }
