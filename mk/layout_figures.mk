@@ -41,3 +41,13 @@ cell-growth:
 	python3 scripts/cell_growth.py --synth $(FIGURE_SYNTH_NETLIST) --netlist $(FIGURE_NETLIST) --def $(FIGURE_DEF) \
 	  --lef $(FIGURE_LEF) > $(FIGURES_DIR)/cell_growth.txt || { rm -f $(FIGURES_DIR)/cell_growth.txt; exit 1; }
 	cat $(FIGURES_DIR)/cell_growth.txt
+
+# clock arrival at the port registers of the routed layout in build/flow,
+# slow and fast corners, on the flow's extraction
+PORT_ARRIVALS ?= $(FIGURES_DIR)/port_arrivals.tsv
+.PHONY: port-arrivals
+port-arrivals:
+	mkdir -p $(FIGURES_DIR)
+	PORT_ARRIVALS=$(abspath $(PORT_ARRIVALS)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_arrivals.tcl \
+	  RUN_LOG_NAME_STEM=port_arrivals > $(FIGURES_DIR)/port_arrivals.log 2>&1 || { tail -20 $(FIGURES_DIR)/port_arrivals.log; exit 1; }
+	python3 scripts/port_arrivals.py $(PORT_ARRIVALS)
