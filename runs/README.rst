@@ -26,7 +26,10 @@ paths before repair and what pads them; ``power-02`` follows the power from
 trial to trial, with an RTL clock gate that was tried and taken back;
 layout-04 to layout-06 are the layouts of the new flow, and ``signoff-03``
 the whole sign-off run on layout-06 with the whole-die deck and the own
-checks. No release run has been made of it yet. ``spray_pa_density.png``
+checks. layout-07 and layout-09 are trials of the tree that were not kept,
+``tree-02`` a trial of the router's tree repair, and layout-08 the layout of
+the current flow with a sign-off run of its timing and power groups alone
+(signoff-04, in its record). No release run has been made of it yet. ``spray_pa_density.png``
 shows the routed wire by layer and the global route's overflow of layout-03,
 the closing run of release 1.1.
 
@@ -242,3 +245,36 @@ the closing run of release 1.1.
      - 2.7% of die
      - 0 (router), 0 (sign-off sample), 0 judged on the whole die
      - 47.7% utilized
+   * - `layout-07 <layout-07.rst>`_
+     - f1b1a00 (release 1.1's RTL)
+     - GDS, trial of a 66 ps macro lead request (not kept)
+     - not recorded
+     - 10,970
+     - -33.5 (flow's extraction, after the ECO stage)
+     - not recorded
+     - -25.2 (flow's extraction)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `layout-08 <layout-08.rst>`_ (signoff-04, timing and power only)
+     - 3cc71ca (release 1.1's RTL)
+     - GDS, sign-off groups timing and power
+     - 118,596 cells in the layout netlist
+     - 10,970
+     - +9.9 (sign-off, SS func)
+     - 0
+     - +6.2 (sign-off, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `layout-09 <layout-09.rst>`_
+     - 3cc71ca, CLOCK_GATE_VT=SL (not kept)
+     - GDS
+     - 119,510 cells in the layout netlist
+     - 10,970
+     - +26.1 (flow's extraction)
+     - not recorded
+     - +7.8 (flow's extraction)
+     - not recorded
+     - 0 (router)
+     - not recorded
