@@ -16,6 +16,28 @@ proc ::macro_clock_pins {} {
 proc ::sram_hold_target {} {
   set_clock_uncertainty -hold [expr {8 + $::sram_slack}] [::macro_clock_pins]
   set_clock_uncertainty -setup [expr {25 + $::sram_slack}] [::macro_clock_pins]
+  # paths out of the SRAMs (SRAM_READ_TARGET=1): the registers that capture
+  # the read data get the same setup target at their clock pins. layout-08
+  # left 30.8 ps out of one macro's read data, a path that had 34.2 ps at the
+  # tree and was never a target of the repairs; layout-10, with the target,
+  # is in runs/layout-10.rst. Off by default until a sign-off run of its
+  # power and timing.
+  if {![info exists ::env(SRAM_READ_TARGET)] || !$::env(SRAM_READ_TARGET)} {
+    return
+  }
+  set macros [get_cells -filter "ref_name =~ fake*"]
+  set outputs [get_pins -of_objects $macros -filter "direction == output"]
+  set captures {}
+  foreach cell [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
+    if {[string match fake* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend captures $pin
+    }
+  }
+  if {[llength $captures]} {
+    set_clock_uncertainty -setup [expr {25 + $::sram_slack}] $captures
+  }
+  utl::info FLW 26 "[llength $captures] register clock pins capture SRAM read data"
 }
 
 # worst hold (or, with "max", setup) slack at the SRAM inputs, against the
