@@ -51,3 +51,15 @@ port-arrivals:
 	PORT_ARRIVALS=$(abspath $(PORT_ARRIVALS)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_arrivals.tcl \
 	  RUN_LOG_NAME_STEM=port_arrivals > $(FIGURES_DIR)/port_arrivals.log 2>&1 || { tail -20 $(FIGURES_DIR)/port_arrivals.log; exit 1; }
 	python3 scripts/port_arrivals.py $(PORT_ARRIVALS)
+
+# the worst setup paths into and out of one SRAM macro with their clock
+# paths, at a saved stage of build/flow
+MACRO_STAGE ?= 6_final
+MACRO_NAME ?= g_bank[7].u_bank/u_mem1.u_macro
+.PHONY: macro-clock-paths
+macro-clock-paths:
+	mkdir -p $(FIGURES_DIR)
+	MACRO_STAGE=$(MACRO_STAGE) MACRO_NAME='$(MACRO_NAME)' $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/macro_clock_paths.tcl \
+	  RUN_LOG_NAME_STEM=macro_clock_paths_$(MACRO_STAGE) > $(FIGURES_DIR)/macro_clock_paths_$(MACRO_STAGE).log 2>&1 \
+	  || { tail -20 $(FIGURES_DIR)/macro_clock_paths_$(MACRO_STAGE).log; exit 1; }
+	grep -E "^Startpoint|^Endpoint|clkbuf|/clk |slack" $(FIGURES_DIR)/macro_clock_paths_$(MACRO_STAGE).log
