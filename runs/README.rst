@@ -29,7 +29,8 @@ the whole sign-off run on layout-06 with the whole-die deck and the own
 checks. layout-07 and layout-09 are trials of the tree that were not kept,
 ``tree-02`` a trial of the router's tree repair, and layout-08 the layout of
 the current flow with a sign-off run of its timing and power groups alone
-(signoff-04, in its record). No release run has been made of it yet. ``spray_pa_density.png``
+(signoff-04, in its record); layout-10 tries the setup target on the
+paths out of the SRAMs. No release run has been made of it yet. ``spray_pa_density.png``
 shows the routed wire by layer and the global route's overflow of layout-03,
 the closing run of release 1.1.
 
@@ -275,6 +276,17 @@ the closing run of release 1.1.
      - +26.1 (flow's extraction)
      - not recorded
      - +7.8 (flow's extraction)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `layout-10 <layout-10.rst>`_
+     - SRAM_READ_TARGET=1 on layout-08's flow (option, off by default)
+     - GDS, own checks sram_paths and clock_insertion on sign-off's extraction
+     - 118,261 cells in the layout netlist
+     - 10,970
+     - +11.6 (flow's extraction, read-data paths with their 45 ps target)
+     - not recorded
+     - +8.4 (flow's extraction)
      - not recorded
      - 0 (router)
      - not recorded

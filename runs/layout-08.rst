@@ -69,8 +69,40 @@ other own checks.
    sram_paths 30.8 ps worst (func SS setup, g_bank[7].u_bank/u_mem1.u_macro rd_out), 2 of 648 pin groups under 45 ps or untimed
 
 Standard cells 8.53 + 15.77 + 32.29 = 56.59 mW (goal at most 56.9) and
-``power_mw`` 164.53 mW (goal at most 164.9); the goals check itself was not
-run.
+``power_mw`` 164.53 mW (goal at most 164.9).
+
+A second partial run, ``--only power,ir,goals`` (signoff-04b), passed power
+and ir (static drop 2.48% on the worst rail, 17.4 mV; at most 3%) and
+failed goals: its figures gave ``standard_cell_power_mw`` 56.589, but the
+locked goals also read die figures that only the layout checks measure,
+which that run left out ("this run measured no figure die_area_um2"), so
+the goals check has no verdict on this layout yet.
+
+The late SRAM clock
+===================
+
+``make macro-clock-paths MACRO_STAGE=4_cts`` and ``MACRO_STAGE=6_final``
+on layout-08 rebuilt in a second build folder (its final DEF the same file
+to the byte): the clock path of ``g_bank[7].u_bank/u_mem1.u_macro`` at
+slow, after the tree on estimates from the extraction rules and routed on
+the flow's extraction.
+
+.. code-block:: text
+
+                                     after the tree     routed
+   clkbuf_2_1_0_core_clk/Y (BUFx12f)     36.5  90.1     42.9  95.9
+   clkbuf_3_2_0_core_clk/Y (BUFx12f)     30.6 120.7     33.7 129.7
+   clkbuf_4_4_0_core_clk/Y (BUFx12f)     33.4 154.1     34.9 164.6
+   clkbuf_5_8_0_core_clk/Y (BUFx3)       27.0 181.1     27.9 192.5
+   clkbuf_6_11__f_core_clk/Y (BUFx12f)   21.8 202.9     23.6 216.1
+   clkbuf_leaf_20_core_clk/Y (BUFx16f)   35.3 238.3     39.6 255.7
+   g_bank[7].u_bank/u_mem1.u_macro/clk    3.4 241.6      3.2 258.9
+   worst path out of rd_out: slack 34.2 after the tree, 33.9 routed
+
+The macro's branch of the tree comes 17.3 ps later routed than the tree
+step estimated, at every level from the second down, while the capture
+registers' clock came about 3 ps later; the path out of the macro's read
+data had 34.2 ps after the tree and was never a target of the repairs.
 
 What it showed
 ==============
