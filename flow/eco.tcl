@@ -32,6 +32,23 @@ if {$low < $lead_min || $high > $lead_max} {
   utl::warn FLW 61 [format "macro clock lead %.1f to %.1f ps is outside %d to %d ps" $low $high $lead_min $lead_max]
 }
 
+# SRAM clock lead repair (macro_lead.tcl): the macros that lead by less
+# than ECO_LEAD_FLOOR ps (50 by default; 0 leaves the tree as it is) at slow
+# on this extraction skip a level of the tree. Sign-off's extraction read the
+# macros' leads up to 4.3 ps under this one on layout-10, and the
+# specification's floor is 40 ps; no move may take a lead past the ceiling of
+# 80 less 10 ps, as timed with estimates for the changed nets, with the tree
+# step's clock wire, until they are routed again. On layout-10's routed
+# database the lowest lead rose from 37.5 to 47.3 ps and the highest was
+# 76.3 ps (runs/layout-11.rst).
+source [file join [file dirname [info script]] macro_lead.tcl]
+set lead_floor [expr {[info exists ::env(ECO_LEAD_FLOOR)] ? $::env(ECO_LEAD_FLOOR) : 50}]
+set lead_pins [expr {$lead_floor > 0 ? [::macro_lead::below $lead_floor] : {}}]
+if {[llength $lead_pins]} {
+  set_wire_rc -clock -layer M5
+}
+utl::info FLW 68 "[llength $lead_pins] macro clock pins lead by less than $lead_floor ps at slow"
+
 # slew against the limits less ECO_SLEW_MARGIN percent: on layout-04
 # sign-off's extraction put one pin 11 ps over its limit of 320 ps (the
 # kit's limit on every pin) where this extraction read it under
@@ -59,7 +76,7 @@ if {![info exists ::env(ECO_CLOCK_SPREAD)] || !$::env(ECO_CLOCK_SPREAD)} {
   set stacked {}
 }
 
-if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked]} {
+if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked] && ![llength $lead_pins]} {
   utl::info FLW 62 "no setup, hold or slew miss left, the routed design stays as it is"
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -68,7 +85,7 @@ if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && ![llength $stacked]}
 # one round of repair on the routed database: the stacked tree cells move,
 # the slew, setup and hold repairs run on global routes, the changed cells are
 # placed again and their nets routed anew
-proc ::eco_round {stacked timing} {
+proc ::eco_round {stacked timing {lead_pins {}}} {
   global block units slews slew_margin setup_margin
   # cells before the repair
   remove_fillers
@@ -85,8 +102,15 @@ proc ::eco_round {stacked timing} {
   # repair
   # pins keep their nets and no gate is copied, so that the changed cells name
   # every net whose wires must go
-  ::hold_macro_clock_leaves 1
   global_route -start_incremental
+  # macros whose clock leads too little skip a level of the tree
+  # (ECO_LEAD_FLOOR, macro_lead.tcl)
+  set lead_nets {}
+  if {[llength $lead_pins]} {
+    global lead_floor lead_max
+    set lead_nets [::macro_lead::skip $lead_pins $lead_floor [expr {$lead_max - 10}]]
+  }
+  ::hold_macro_clock_leaves 1
   if {$slews} {
     repair_design -slew_margin $slew_margin -verbose
   }
@@ -136,6 +160,9 @@ proc ::eco_round {stacked timing} {
       }
     }
   }
+  foreach net $lead_nets {
+    dict set touched [$net getName] $net
+  }
   set wires 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -164,8 +191,21 @@ proc ::slews_over {} {
   return $count
 }
 
-::eco_round $stacked 1
-::routed_figures "after the repair"
+# the lead first, in a round of its own, so that the repair round times the
+# new clock on extracted wires
+if {[llength $lead_pins]} {
+  ::eco_round {} 0 $lead_pins
+  lassign [::routed_figures "after the lead repair"] setup hold low high
+  set slews [::slews_over]
+  utl::info FLW 64 "$slews pins over the slew limit less $slew_margin% after the lead repair"
+  if {$low < $lead_min || $high > $lead_max} {
+    utl::warn FLW 61 [format "macro clock lead %.1f to %.1f ps is outside %d to %d ps after the lead repair" $low $high $lead_min $lead_max]
+  }
+}
+if {$setup < $setup_margin || $hold < 0 || $slews || [llength $stacked]} {
+  ::eco_round $stacked 1
+  ::routed_figures "after the repair"
+}
 
 # a second round where the routes of the first left a pin over the slew
 # limit less the margin: on layout-05 sign-off read a buffer that the first

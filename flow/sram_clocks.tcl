@@ -16,13 +16,13 @@ proc ::macro_clock_pins {} {
 proc ::sram_hold_target {} {
   set_clock_uncertainty -hold [expr {8 + $::sram_slack}] [::macro_clock_pins]
   set_clock_uncertainty -setup [expr {25 + $::sram_slack}] [::macro_clock_pins]
-  # paths out of the SRAMs (SRAM_READ_TARGET=1): the registers that capture
-  # the read data get the same setup target at their clock pins. layout-08
-  # left 30.8 ps out of one macro's read data, a path that had 34.2 ps at the
-  # tree and was never a target of the repairs; layout-10, with the target,
-  # is in runs/layout-10.rst. Off by default until a sign-off run of its
-  # power and timing.
-  if {![info exists ::env(SRAM_READ_TARGET)] || !$::env(SRAM_READ_TARGET)} {
+  # paths out of the SRAMs: the registers that capture the read data get the
+  # same setup target at their clock pins. layout-08 left 30.8 ps out of one
+  # macro's read data, a path that had 34.2 ps at the tree and was never a
+  # target of the repairs; layout-10, with the target, passed every SRAM
+  # path group at 55.0 ps or more (runs/layout-10.rst). SRAM_READ_TARGET=0
+  # leaves it out, as before layout-11.
+  if {[info exists ::env(SRAM_READ_TARGET)] && !$::env(SRAM_READ_TARGET)} {
     return
   }
   set macros [get_cells -filter "ref_name =~ fake*"]
@@ -80,9 +80,11 @@ proc ::clock_arrival_at {pin scene} {
 }
 
 # lead of each macro clock pin over the registers that drive the macro;
-# returns the range of each scene
+# returns the range of each scene, and keeps each pin's lead in ::macro_leads
+# (scene, pin)
 proc ::macro_clock_lead {} {
   set ranges {}
+  set ::macro_leads {}
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
     set low 1e9
     set high -1e9
@@ -105,6 +107,7 @@ proc ::macro_clock_lead {} {
         set lead [expr {$total / $count - $clock}]
         set low [expr {min($low, $lead)}]
         set high [expr {max($high, $lead)}]
+        dict set ::macro_leads $scene [get_full_name $pin] $lead
         puts [format "macro clock lead %-6s %-48s %6.1f ps" $scene [get_full_name $pin] $lead]
       }
     }
