@@ -13,6 +13,15 @@ signals are specified in the SPRAY-PA interface specification, and this
 document gives what the chip needs to place, supply, clock, constrain and
 test the block.
 
+Release 1.2's layout, layout-12 (its whole sign-off run signoff-05), changes
+the clock figures that the chip sees: the ``core_clk`` insertion at the
+port registers is 296.0 ps at SS, 228.8 ps at TT and 193.2 ps at FF (the
+port registers within 15.4, 16.1 and 17.9 ps of the mean), and ``reg_clk``'s
+175.5, 139.6 and 120.7 ps; the SRAM clock lead is 47.6 to 74.0 ps at SS; the
+static IR drop is 2.40% on VDD and 1.78% on VSS; standard cells take 56.61
+mW and the block 164.57 mW (est.). Until release 1.2 is released, the rest
+of this document describes release 1.1.
+
 Every figure below is from the layout run layout-03 (commit 3673c83) and its
 whole sign-off run signoff-02, unless its row or sentence names another
 source. The block is signed off by that run, which passed 28 checks and found

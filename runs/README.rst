@@ -30,9 +30,11 @@ checks. layout-07 and layout-09 are trials of the tree that were not kept,
 ``tree-02`` a trial of the router's tree repair, and layout-08 the layout of
 the current flow with a sign-off run of its timing and power groups alone
 (signoff-04, in its record); layout-10 tries the setup target on the
-paths out of the SRAMs. No release run has been made of it yet. ``spray_pa_density.png``
-shows the routed wire by layer and the global route's overflow of layout-03,
-the closing run of release 1.1.
+paths out of the SRAMs, layout-11 five repairs of the SRAM clock lead on the
+routed database, and layout-12 is the layout of the flow that keeps both,
+with its whole sign-off run signoff-05. ``spray_pa_density.png``
+shows the routed wire by layer and the global route's overflow of
+layout-12, and ``spray_pa_routed.png`` its cells by unit.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,25 @@ the closing run of release 1.1.
      - not recorded
      - 0 (router)
      - not recorded
+   * - `layout-11 <layout-11.rst>`_
+     - 9c241e7 with SRAM_READ_TARGET=1, ECO stage alone on layout-10's routed database, five lead repair trials (E kept)
+     - GDS
+     - 118,263 cells in the layout netlist (trial E)
+     - 10,970
+     - +6.9 (flow's extraction, trial E)
+     - not recorded
+     - +8.5 (flow's extraction, trial E)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `layout-12 <layout-12.rst>`_, `signoff-05 <signoff-05.rst>`_
+     - 7128e62 (release 1.1's RTL)
+     - GDS, whole sign-off run SIGNOFF PASS, own checks pass
+     - 118,243 logic cells
+     - 10,970
+     - +7.6 (sign-off, SS func)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 373 gcells short of tracks at the last global route
+     - 0 (router), 0 (sign-off sample), 0 judged on the whole die
+     - 47.6% utilized

@@ -2,17 +2,18 @@ name,figure,value
 spray_pa,bench_mbist_cycles,1344
 spray_pa,bench_ref_latency_cycles,10
 spray_pa,bench_triangles_per_clock,1.672
-spray_pa,cell_area_um2,15369.9
+spray_pa,cell_area_um2,15347.8
 spray_pa,core_area_um2,87033.5
 spray_pa,die_area_um2,88713.6
 spray_pa,excepted_endpoints,9840
 spray_pa,exceptions,15
-spray_pa,hold_slack_ns,0.003814
+spray_pa,hold_slack_ns,0.007704
 spray_pa,max_delays_ns,0.888
 spray_pa,multicycles,7
 spray_pa,period_ns,0.8889
-spray_pa,power_mw,164.315
-spray_pa,setup_slack_ns,0.0228
+spray_pa,power_mw,164.573
+spray_pa,setup_slack_ns,0.007562
+spray_pa,standard_cell_power_mw,56.6095
 spray_pa,synth_cells,95751
 spray_pa,timed_endpoints,84251
-spray_pa,wire_length_um,2.31551e+06
+spray_pa,wire_length_um,2.31958e+06
