@@ -19,8 +19,10 @@ port registers is 296.0 ps at SS, 228.8 ps at TT and 193.2 ps at FF (the
 port registers within 15.4, 16.1 and 17.9 ps of the mean), and ``reg_clk``'s
 175.5, 139.6 and 120.7 ps; the SRAM clock lead is 47.6 to 74.0 ps at SS; the
 static IR drop is 2.40% on VDD and 1.78% on VSS; standard cells take 56.61
-mW and the block 164.57 mW (est.). Until release 1.2 is released, the rest
-of this document describes release 1.1.
+mW and the block 164.57 mW (est.). Release 1.2 (release-02) keeps release
+1.1's outline, pins, constraints and twelve scan chains; the rest of this
+document gives release 1.1's figures (layout-03), and release 1.2's others
+are in the README and runs/signoff-05.rst.
 
 Every figure below is from the layout run layout-03 (commit 3673c83) and its
 whole sign-off run signoff-02, unless its row or sentence names another

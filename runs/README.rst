@@ -32,7 +32,8 @@ the current flow with a sign-off run of its timing and power groups alone
 (signoff-04, in its record); layout-10 tries the setup target on the
 paths out of the SRAMs, layout-11 five repairs of the SRAM clock lead on the
 routed database, and layout-12 is the layout of the flow that keeps both,
-with its whole sign-off run signoff-05. ``spray_pa_density.png``
+with its whole sign-off run signoff-05; ``release-02`` is release 1.2's
+release run, from a clean checkout, on the same layout. ``spray_pa_density.png``
 shows the routed wire by layer and the global route's overflow of
 layout-12, and ``spray_pa_routed.png`` its cells by unit.
 
@@ -312,5 +313,16 @@ layout-12, and ``spray_pa_routed.png`` its cells by unit.
      - 0
      - +7.7 (sign-off, FF)
      - 373 gcells short of tracks at the last global route
+     - 0 (router), 0 (sign-off sample), 0 judged on the whole die
+     - 47.6% utilized
+   * - `release-02 <release-02.rst>`_
+     - ee3ec41 (layout-12's sources)
+     - GDS, release run SIGNOFF PASS
+     - 118,243 logic cells
+     - 10,970
+     - +7.6 (sign-off, SS func)
+     - 0
+     - +7.7 (sign-off, FF)
+     - as layout-12
      - 0 (router), 0 (sign-off sample), 0 judged on the whole die
      - 47.6% utilized
