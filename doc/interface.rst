@@ -373,7 +373,7 @@ Clocks, resets and test pins
 Registers
 =========
 
-The block has nine 32-bit registers in the ``core_clk`` domain, reached
+The block has eleven 32-bit registers in the ``core_clk`` domain, reached
 through the register port. ``rp_addr`` is decoded in all eight bits, so no
 register has an alias. An address that names no register reads 0 and ignores
 writes, a bit that a register does not define reads 0, and a write to a
@@ -420,11 +420,16 @@ included. This section is the BIST register map of the hand-off.
      - rw
      - 0x0000_0000
      - triangles sent on the primitive port
-   * - 0x06, 0x07
-     - none
-     -
+   * - 0x06
+     - PORT_STALLS
+     - rw
      - 0x0000_0000
-     - read 0, writes ignored
+     - cycles in which the primitive port offered a beat that was not taken
+   * - 0x07
+     - BANK_STALLS
+     - rw
+     - 0x0000_0000
+     - cycles in which the bank arbiter kept a pair for a bank
    * - 0x08
      - BIST_CONTROL
      - w1, ro
@@ -576,6 +581,19 @@ a reset of the register side alone changes none of them. STATUS reads
      - rw
      - 0
      - triangles sent on the primitive port, wrapping at 2^32
+   * - PORT_STALLS
+     - 31:0
+     - port stalls
+     - rw
+     - 0
+     - cycles with ``pp_valid`` high and ``pp_ready`` low, wrapping at 2^32
+   * - BANK_STALLS
+     - 31:0
+     - bank stalls
+     - rw
+     - 0
+     - cycles in which a requested read of the pair was not granted, wrapping
+       at 2^32
    * - BIST_CONTROL
      - 0
      - start, running
@@ -639,6 +657,30 @@ four-entry write buffer.
 TRIANGLES counts 1 for a transferred beat of one triangle and 2 for a beat of
 two, and 0 for an empty end-of-draw beat. The triangles of a transfer at edge
 t are added at edge t + 1.
+
+Stall counters
+--------------
+
+PORT_STALLS and BANK_STALLS exist from release 1.3 on. In release 1.2 both
+addresses read 0 and ignore writes.
+
+PORT_STALLS counts the ``core_clk`` edges at which ``pp_valid`` is high and
+``pp_ready`` is low, so that a beat offered for n edges before it is taken
+adds n. BANK_STALLS counts the edges at which the bank arbiter keeps the pair
+in the P register because a requested read of it is not granted, which
+happens when a read of a lower port register asks for the same bank or when
+a write that has waited two cycles holds the bank. Edges at which the block
+is frozen or held, or at which the pair waits only for an unwritten vertex,
+are not counted. The SPRAY-PA specification, section Bank arbitration, gives
+the counts of the usual cases and a bound over a run. BANK_STALLS therefore
+tells a walker held back by bank contention from a primitive port held back
+downstream, which PORT_STALLS shows.
+
+Both conditions are sampled into a register at edge t and added to the
+counter at edge t + 1, since ``pp_ready`` arrives late in the cycle. A read
+therefore shows the stalls sampled up to two edges before its core-side
+strobe. A write loads the written value, the count wraps at 2^32, and only
+the core reset clears the counters.
 
 BIST_FAIL bits
 --------------
@@ -966,6 +1008,11 @@ two requests meet on one address or resource.
        transfer. A write at that edge keeps the written value, and the
        triangles of the transfer before it are lost. A transfer at the edge
        of the write is added to the written value
+   * - A register write against a stall count (PORT_STALLS, BANK_STALLS)
+     - As for TRIANGLES. A stall sampled at edge t is added at edge t + 1. A
+       write at edge t + 1 keeps the written value and that stall is lost. A
+       stall sampled at the edge of the write is added to the written value
+       at the next edge
    * - An ERROR write-1-to-clear against a new error on the same bit
      - The bit stays set
    * - A CONVENTION write during a draw
@@ -991,8 +1038,9 @@ two requests meet on one address or resource.
        write or beat is taken (ready stays as it was) and dropped, and a
        dropped beat keeps its end of draw
    * - A register access while BIST runs
-     - Served. Every register can be read. Writes to CONVENTION, ERROR and
-       TRIANGLES take effect, and a BIST start is refused
+     - Served. Every register can be read. Writes to CONVENTION, ERROR,
+       TRIANGLES, PORT_STALLS and BANK_STALLS take effect, and a BIST start
+       is refused
 
 
 South pin order

@@ -720,6 +720,47 @@ the write candidate of the write buffer, the freeze and the hold.
 A pair whose reads share a bank therefore takes two or three cycles in stage A
 and never deadlocks, and a pair waiting for an unwritten vertex waits there,
 in the P register.
+
+Bank stalls
+-----------
+
+From release 1.3 on, BANK_STALLS counts the cycles in which the pair stays in
+the P register because a read that is requested under rule 2 is not granted
+under rule 3 or 4. Cycles in which the block is frozen or held, or in which
+the pair's only ungranted reads are unwritten, are not counted. The counts
+follow from the rules above:
+
+.. list-table:: Bank stall cycles of a pair, without hold or freeze
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Pair
+     - Cycles in stage A
+     - Counted
+   * - Every requested read in a bank of its own, no urgent write on them
+     - 1
+     - 0
+   * - Two requested reads in one bank
+     - 2
+     - 1
+   * - Three requested reads in one bank
+     - 3
+     - 2
+   * - Four requested reads in one bank
+     - 4
+     - 3
+   * - One requested read in the bank of a write candidate that has waited
+       two cycles
+     - 2
+     - 1
+
+A cycle with an ungranted requested read either grants another read of the
+pair, which happens at most three times a pair, or has its lowest requested
+read held off by an urgent write, which is then granted in that cycle. Over
+any run that starts and ends with the block idle, BANK_STALLS is therefore at
+most three times the primitive port beats that carry a triangle, plus the
+vertex writes accepted. A stream in which no pair has two reads in one bank
+and no write waits two cycles counts 0.
 The written state that a read needs is the scoreboard bit or the registered
 write grant of the previous cycle, which is compared with each pending read
 while the pair waits, so no write is missed between lookup and grant. A write
@@ -1059,7 +1100,8 @@ Registers
 The registers are 32 bits wide, addressed by ``rp_addr`` and held in the
 ``core_clk`` domain. They carry the conventions (reuse window and provoking
 vertex), the status and sticky errors, the occupancy counters, the triangle
-counter and the BIST control, status and per-macro results. Every address,
+counter, the two stall counters (from release 1.3 on) and the BIST control,
+status and per-macro results. Every address,
 field, reset value and access is given in the SPRAY-PA interface
 specification, section Registers, which is the BIST register map of the
 hand-off.
