@@ -16,3 +16,16 @@ set ::hold_repair_options {-hold_missed_only}
 proc ::global_route_estimates {} {
   set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+
+# Repair of the functional ECO's new logic (eco/eco.tcl): laypnr may rebuild
+# the new cones (-remap) and pads only the ends that miss hold. Its cell moves
+# shifted 14 start cells by a site or two in one trial despite set_dont_touch,
+# and its last steps may change the clock tree, so both are left out, since
+# the frozen start layout keeps its places and its tree. The price of area
+# against period is raised, as the repair suggests where area counts for
+# little: the ECO adds a few hundred cells to 118,000.
+set ::eco_setup_options {-remap -skip_last_gasp -skip_cell_moves}
+set ::eco_hold_options {-hold_missed_only -skip_cell_moves}
+proc ::eco_repair_settings {} {
+  set_opt_config -area_per_period 20
+}
