@@ -1,0 +1,507 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed layout from a new synthesized netlist.
+
+Registers are matched by name. A register of the new netlist that the layout
+lacks, or whose next state differs from the layout's, has its input cone copied
+into the layout; a net of that cone whose function over registers, ports and
+macro outputs already exists in the layout is taken from the layout instead.
+Functions are compared by simulation on random words, so every match rests on
+the equivalence proof of the final netlist.
+
+The patch is written as Tcl lists that the layout's ECO script applies.
+"""
+
+import argparse
+import glob
+import gzip
+import hashlib
+import os
+import re
+import sys
+from collections import Counter
+
+# words of 256 random bits, each taken with its own probability of a 1, so
+# that rare conditions such as an address decode still show
+BIASES = (1, 1, 2, -2, 3, -3, 5, -5)
+WIDTH = 256 * len(BIASES)
+MASK = (1 << WIDTH) - 1
+
+SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fake")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\(\s*((?:[^()]|\([^()]*\))*?)\s*\)")
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", re.M)
+
+
+# cell library
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        cell = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                cell = words[1]
+            elif words[0] == "PIN" and cell:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and cell and pin:
+                pins.setdefault(cell, {})[pin] = words[1]
+    return pins
+
+
+def read_liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = compile(text, cell, "eval")
+    return functions
+
+
+# netlists
+
+def split_concatenation(text):
+    text = text.strip()
+    if not (text.startswith("{") and text.endswith("}")):
+        return [text]
+    parts = []
+    depth = 0
+    current = ""
+    for char in text[1:-1]:
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        if char == "," and depth == 0:
+            parts.append(current.strip())
+            current = ""
+        else:
+            current += char
+    if current.strip():
+        parts.append(current.strip())
+    return parts
+
+
+def constant_bits(text):
+    match = re.match(r"(\d+)'([bhd])([0-9a-fA-FxzXZ_]+)", text)
+    if not match:
+        return None
+    width = int(match.group(1))
+    value = int(match.group(3).replace("_", "").replace("x", "0").replace("z", "0"),
+                {"b": 2, "h": 16, "d": 10}[match.group(2)])
+    return ["1'b%d" % ((value >> bit) & 1) for bit in reversed(range(width))]
+
+
+class Module:
+    def __init__(self, name, body):
+        self.name = name
+        self.widths = {}
+        self.ports = []
+        for kind, msb, lsb, net in DECLARATION.findall(body):
+            net = net.lstrip("\\")
+            self.widths[net] = (int(msb), int(lsb)) if msb else None
+            if kind != "wire":
+                self.ports.append(net)
+        self.instances = []
+        for cell, name, text in INSTANCE.findall(body):
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            self.instances.append((cell, name.lstrip("\\").strip(), CONNECTION.findall(text)))
+        self.assigns = ASSIGN.findall(body)
+
+    def bits(self, text):
+        result = []
+        for part in split_concatenation(text):
+            constant = constant_bits(part)
+            if constant:
+                result.extend(constant)
+                continue
+            part = part.strip()
+            match = re.match(r"^(\\\S+|[\w$.]+)\s*(?:\[(\d+)(?::(\d+))?\])?$", part)
+            if not match:
+                raise ValueError("unread net expression %r in %s" % (part, self.name))
+            base = match.group(1).lstrip("\\")
+            if match.group(2) is not None:
+                msb = int(match.group(2))
+                lsb = int(match.group(3)) if match.group(3) is not None else msb
+                step = -1 if msb >= lsb else 1
+                result.extend("%s[%d]" % (base, bit) for bit in range(msb, lsb + step, step))
+            elif self.widths.get(base):
+                msb, lsb = self.widths[base]
+                step = -1 if msb >= lsb else 1
+                result.extend("%s[%d]" % (base, bit) for bit in range(msb, lsb + step, step))
+            else:
+                result.append(base)
+        return result
+
+
+def read_modules(path):
+    text = open(path).read()
+    modules = {}
+    for match in re.finditer(r"^module\s+(\\\S+|[\w$]+)\s*\((.*?)endmodule", text, re.S | re.M):
+        name = match.group(1).lstrip("\\")
+        modules[name] = Module(name, match.group(2))
+    return modules
+
+
+class Netlist:
+    """A flat netlist: instances with pin to net, and the driver of each net."""
+
+    def __init__(self, modules, top, pins):
+        self.cells = {}
+        self.pins = {}
+        self.alias = {}
+        self.ports = modules[top].ports
+        self.widths = modules[top].widths
+        self.flatten(modules, modules[top], "", {})
+        self.driver = {}
+        self.loads = {}
+        for name, cell in self.cells.items():
+            directions = pins.get(cell, {})
+            for pin, net in self.pins[name].items():
+                if directions.get(pin) == "OUTPUT":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def flatten(self, modules, module, prefix, bound):
+        def net_of(bit):
+            base = bit.split("[")[0]
+            if base in module.ports and bit in bound:
+                return bound[bit]
+            if bit.startswith("1'b"):
+                return bit
+            return prefix + bit
+
+        for left, right in module.assigns:
+            for target, source in zip(module.bits(left), module.bits(right)):
+                self.alias[net_of(target)] = net_of(source)
+        for cell, name, connections in module.instances:
+            if cell in modules:
+                child = modules[cell]
+                child_bound = {}
+                for pin, text in connections:
+                    formal = child.bits(pin)
+                    actual = [self.resolve(net_of(bit)) for bit in module.bits(text)] if text else []
+                    for bit, net in zip(formal, actual):
+                        child_bound[bit] = net
+                self.flatten(modules, child, prefix + name + "/", child_bound)
+                continue
+            full = prefix + name
+            self.cells[full] = cell
+            self.pins[full] = {}
+            for pin, text in connections:
+                if not text:
+                    continue
+                bits = module.bits(text)
+                if len(bits) == 1:
+                    self.pins[full][pin] = net_of(bits[0])
+                    continue
+                for index, bit in enumerate(bits):
+                    self.pins[full]["%s[%d]" % (pin, len(bits) - 1 - index)] = net_of(bit)
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.alias and seen < 100:
+            net = self.alias[net]
+            seen += 1
+        return net
+
+    def finish(self):
+        for name in self.pins:
+            for pin, net in self.pins[name].items():
+                self.pins[name][pin] = self.resolve(net)
+        driver, loads = {}, {}
+        for net, value in self.driver.items():
+            driver[self.resolve(net)] = value
+        for net, value in self.loads.items():
+            loads.setdefault(self.resolve(net), []).extend(value)
+        self.driver, self.loads = driver, loads
+
+
+def sequential(cell, functions):
+    return cell.startswith(SEQUENTIAL) or cell not in functions
+
+
+def leaf_value(key):
+    value = 0
+    for index, bias in enumerate(BIASES):
+        words = [int.from_bytes(hashlib.sha256(("%s/%d/%d" % (key, index, draw)).encode()).digest(), "little")
+                 for draw in range(abs(bias))]
+        word = words[0]
+        for other in words[1:]:
+            word = word & other if bias > 0 else word | other
+        value |= word << (256 * index)
+    return value
+
+
+def simulate(netlist, functions, port_key, pins, fresh=()):
+    """Random-word value of every net, with registers, ports and macros as
+    inputs, and whether it depends on one of the fresh registers."""
+    values = {}
+    tainted = set()
+
+    def leaf(net):
+        if net == "1'b0":
+            return 0
+        if net == "1'b1":
+            return MASK
+        if net in netlist.driver:
+            name, pin = netlist.driver[net]
+            return leaf_value("pin:%s/%s" % (name, pin))
+        return leaf_value(port_key(net))
+
+    for net in list(netlist.driver) + list(netlist.loads):
+        if net in values:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            cell = netlist.cells[driver[0]] if driver else None
+            if driver is None or sequential(cell, functions) or driver[1] not in functions[cell]:
+                values[current] = leaf(current)
+                if driver is not None and driver[0] in fresh:
+                    tainted.add(current)
+                stack.pop()
+                continue
+            directions = pins.get(cell, {})
+            inputs = {pin: net for pin, net in netlist.pins[driver[0]].items() if directions.get(pin) == "INPUT"}
+            missing = [net for net in inputs.values() if net not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {pin: values[net] for pin, net in inputs.items()}
+            values[current] = eval(functions[cell][driver[1]], {}, scope) & MASK
+            if any(net in tainted for net in inputs.values()):
+                tainted.add(current)
+            stack.pop()
+    return values, tainted
+
+
+# patch
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist written from the routed database")
+    parser.add_argument("--top", default="spray_pa")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
+    pins = read_lef_pins(sorted(glob.glob(platform + "/lef/*.lef")))
+    functions = read_liberty_functions(sorted(glob.glob(platform + "/lib/NLDM/asap7sc7p5t_*_SS_*.lib*")))
+
+    new = Netlist(read_modules(args.new), args.top, pins)
+    new.finish()
+    layout = Netlist(read_modules(args.layout), args.top, pins)
+    layout.finish()
+
+    # an input port is read through its buffer in the layout
+    def port_in_layout(port):
+        loads = layout.loads.get(port, [])
+        if len(loads) == 1 and layout.cells[loads[0][0]].startswith("BUF"):
+            buffer = loads[0][0]
+            for pin, net in layout.pins[buffer].items():
+                if pin != loads[0][1]:
+                    return net
+        return port
+
+    def port_key(net):
+        return "port:%s" % net
+
+    def layout_port_key(net):
+        if net in layout.ports or net.split("[")[0] in layout.ports:
+            return "port:%s" % net
+        return "undriven:%s" % net
+
+    fresh = {name for name, cell in new.cells.items()
+             if sequential(cell, functions) and not cell.startswith("fake") and name not in layout.cells}
+    new_values, tainted = simulate(new, functions, port_key, pins, fresh)
+    layout_values, _ = simulate(layout, functions, layout_port_key, pins)
+
+    # an input buffer's output stands for its port
+    for port in list(new_values):
+        if port.startswith("1'b"):
+            continue
+    # where several nets of the layout carry one function, the one that the
+    # old cones of the changed registers read is taken first, then one that
+    # no hold buffer delays
+    changed_names = {name for name, cell in new.cells.items() if name in layout.cells}
+    old_cone = set()
+    work = [net for name in changed_names for pin, net in layout.pins[name].items()
+            if pins.get(layout.cells[name], {}).get(pin) == "INPUT" and pin in ("D", "ENA")
+            and new_values.get(new.pins.get(name, {}).get(pin)) != layout_values.get(net)]
+    while work:
+        net = work.pop()
+        if net in old_cone:
+            continue
+        old_cone.add(net)
+        driver = layout.driver.get(net)
+        if driver and not sequential(layout.cells[driver[0]], functions):
+            work.extend(net for pin, net in layout.pins[driver[0]].items()
+                        if pins.get(layout.cells[driver[0]], {}).get(pin) == "INPUT")
+
+    def rank(net):
+        driver = layout.driver.get(net)
+        cell = layout.cells[driver[0]] if driver else ""
+        return (net not in old_cone, cell.startswith("HB"), cell.startswith("BUF"), net)
+
+    by_value = {}
+    for net in sorted(layout_values, key=rank):
+        value = layout_values[net]
+        driver = layout.driver.get(net)
+        if driver and layout.cells[driver[0]].startswith(("ICG",)):
+            continue
+        if net.startswith("clknet") or net.startswith("1'b"):
+            continue
+        by_value.setdefault(value, net)
+    for port in layout.ports:
+        width = layout.widths.get(port)
+        bits = [port] if not width else ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)]
+        for bit in bits:
+            if bit in layout.loads:
+                by_value[leaf_value("port:%s" % bit)] = port_in_layout(bit)
+
+    # registers whose next state is new or differs
+    def data_pins(netlist, name):
+        cell = netlist.cells[name]
+        directions = pins.get(cell, {})
+        return {pin: net for pin, net in netlist.pins[name].items()
+                if directions.get(pin) == "INPUT" and pin not in ("CLK", "SE", "SI")}
+
+    changed = []
+    added = []
+    for name, cell in sorted(new.cells.items()):
+        if not sequential(cell, functions) or cell.startswith("fake"):
+            continue
+        if name not in layout.cells:
+            added.append(name)
+            continue
+        new_pins = data_pins(new, name)
+        old_pins = data_pins(layout, name)
+        for pin, net in new_pins.items():
+            if pin not in old_pins or net in tainted or new_values.get(net) != layout_values.get(old_pins[pin]):
+                changed.append((name, pin))
+
+    # cone of the new and changed register inputs down to existing functions
+    copied = {}
+    nets = {}
+    connections = []
+
+    def layout_net(net):
+        if net in nets:
+            return nets[net]
+        value = new_values.get(net)
+        if net in ("1'b0", "1'b1"):
+            nets[net] = ("constant", net[-1])
+            return nets[net]
+        if value is not None and net not in tainted and value in by_value and value not in (0, MASK):
+            nets[net] = ("layout", by_value[value])
+            return nets[net]
+        driver = new.driver.get(net)
+        if driver is None:
+            raise SystemExit("eco_patch: net %s of the new netlist has no driver and no match in the layout" % net)
+        name, pin = driver
+        cell = new.cells[name]
+        if sequential(cell, functions):
+            if name not in added:
+                raise SystemExit("eco_patch: register output %s/%s has no match in the layout" % (name, pin))
+            nets[net] = ("new", args.prefix + "net_" + str(len(nets)))
+            return nets[net]
+        instance = args.prefix + "cell_" + str(len(copied))
+        copied[name] = (instance, cell)
+        nets[net] = ("new", args.prefix + "net_" + str(len(nets)))
+        for input_pin, input_net in new.pins[name].items():
+            if pins.get(cell, {}).get(input_pin) != "INPUT":
+                continue
+            connections.append((instance, input_pin, layout_net(input_net)))
+        connections.append((instance, pin, nets[net]))
+        return nets[net]
+
+    registers = []
+    for name in added:
+        cell = new.cells[name]
+        for pin, net in new.pins[name].items():
+            direction = pins.get(cell, {}).get(pin)
+            if pin == "CLK" or (cell.startswith("ICG") and pin == "SE"):
+                source = new.driver.get(net)
+                if source and new.cells[source[0]].startswith("ICG"):
+                    registers.append((name, pin, ("new", layout_net_of_output(source, nets, args, new))))
+                else:
+                    registers.append((name, pin, ("port", net)))
+            elif direction == "OUTPUT":
+                registers.append((name, pin, layout_net(net) if net in new.loads else ("new", args.prefix + "net_" + str(len(nets)))))
+            else:
+                registers.append((name, pin, layout_net(net)))
+    for name, pin in changed:
+        registers.append((name, pin, layout_net(new.pins[name][pin])))
+
+    # report
+    kinds = Counter(kind for kind, _ in nets.values())
+    write_patch(args.out, added, new, copied, connections, registers, changed)
+    print("eco_patch: %d new registers and clock gates, %d changed register inputs, %d gates copied, "
+          "%d nets taken from the layout, %d new nets" % (len(added), len(changed), len(copied),
+                                                           kinds["layout"], kinds["new"]))
+    for name, pin in changed:
+        print("eco_patch: changed input %s/%s" % (name, pin))
+
+
+def layout_net_of_output(source, nets, args, new):
+    name, pin = source
+    net = new.pins[name][pin]
+    if net not in nets:
+        nets[net] = ("new", args.prefix + "net_" + str(len(nets)))
+    return nets[net][1]
+
+
+def write_patch(path, added, new, copied, connections, registers, changed):
+    def tcl(value):
+        return "{%s}" % value
+
+    with open(path, "w") as out:
+        out.write("# generated by scripts/eco_patch.py\n")
+        out.write("set eco_registers {\n")
+        for name in added:
+            out.write("  {%s %s}\n" % (tcl(name), new.cells[name]))
+        out.write("}\n")
+        out.write("set eco_gates {\n")
+        for name, (instance, cell) in copied.items():
+            out.write("  {%s %s %s}\n" % (instance, cell, tcl(name)))
+        out.write("}\n")
+        out.write("set eco_pins {\n")
+        for instance, pin, (kind, net) in connections:
+            out.write("  {%s %s %s %s}\n" % (instance, pin, kind, tcl(net)))
+        for name, pin, (kind, net) in registers:
+            out.write("  {%s %s %s %s}\n" % (tcl(name), pin, kind, tcl(net)))
+        out.write("}\n")
+        out.write("set eco_changed {\n")
+        for name, pin in changed:
+            out.write("  {%s %s}\n" % (tcl(name), pin))
+        out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()
