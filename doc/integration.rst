@@ -13,26 +13,18 @@ signals are specified in the SPRAY-PA interface specification, and this
 document gives what the chip needs to place, supply, clock, constrain and
 test the block.
 
-Release 1.2's layout, layout-12 (its whole sign-off run signoff-05), changes
-the clock figures that the chip sees: the ``core_clk`` insertion at the
-port registers is 296.0 ps at SS, 228.8 ps at TT and 193.2 ps at FF (the
-port registers within 15.4, 16.1 and 17.9 ps of the mean), and ``reg_clk``'s
-175.5, 139.6 and 120.7 ps; the SRAM clock lead is 47.6 to 74.0 ps at SS; the
-static IR drop is 2.40% on VDD and 1.78% on VSS; standard cells take 56.61
-mW and the block 164.57 mW (est.). Release 1.2 (release-02) keeps release
-1.1's outline, pins, constraints and twelve scan chains; the rest of this
-document gives release 1.1's figures (layout-03), and release 1.2's others
-are in the README and runs/signoff-05.rst.
-
-Every figure below is from the layout run layout-03 (commit 3673c83) and its
-whole sign-off run signoff-02, unless its row or sentence names another
-source. The block is signed off by that run, which passed 28 checks and found
-six not applicable to the block (frozen, antenna, rebuilt, levels, faults and
-record). The misses of layout-01 are closed in layout-03. These were the
-static IR drop of VSS, two DRC rules at the power grid's via stacks, the scan
-ports without a budget, the SRAM clock lead and the SRAM hold margin. The
-flow's own DRC deck, run over the whole die in 68 windows side by side (run
-drc-01), found no marker of a judged rule.
+This document describes release 1.2. Every figure below is from its layout
+run layout-12 (the flow of commit 7128e62) and that layout's whole sign-off
+run signoff-05, unless its row or sentence names another source. The release
+run release-02 built the same DEF from a clean checkout of commit ee3ec41 and
+signed the block off with ``SIGNOFF PASS spray_pa: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, every figure within
+signoff-05's record. The flow's own DRC deck, run over the whole die in 68
+windows side by side, found no marker of a judged rule in either run.
+Release 1.2 keeps release 1.1's RTL, outline, pins, power grid and
+constraints, and its flow changes the clock tree, the hold repair and the
+repairs on the routed database. A figure of release 1.2 that no run record
+holds is marked as not recorded.
 
 
 Outline
@@ -52,26 +44,27 @@ the floorplan.
      - Source
    * - Die
      - 641.736 um x 138.240 um, 88,714 um2
-     - layout-03
+     - signoff-05
    * - Core
-     - 639.576 um x 136.080 um, 1.08 um inside the die on every side
-     - layout-03
+     - 639.576 um x 136.080 um, 87,034 um2, 1.08 um inside the die on every
+       side
+     - signoff-05
    * - Macros
      - 16 single-port 64x256 and 4 two-port 64x64, fixed
-     - layout-03
+     - layout-12
    * - Cells after synthesis
      - 95,771 cells with the macros (95,751 without them), 10,970 registers
-     - layout-03, signoff-02
+     - layout-12, signoff-05
    * - Cells placed
-     - 129,608 logic cells, 49.4% utilization with the macros
-     - layout-03
+     - 118,243 logic cells, 47.6% utilization with the macros
+     - signoff-05, release-02
    * - Threshold voltage
-     - 18.5% of the logic cells SLVT (14.3% of their area), the rest LVT
-       and RVT
-     - layout-03
+     - 18.2% of the logic cells SLVT (their share of the area not
+       recorded), the rest LVT and RVT
+     - signoff-05, release-02
    * - Routing layers
      - signals on M2 to M7, supply mesh on M8 and M9
-     - layout-03
+     - layout-12
 
 The 16 vertex macros stand in two rows of eight along the north and south
 edges of the core, banks 0 to 3 west of a central region and banks 4 to 7
@@ -85,7 +78,7 @@ Pins
 Every signal pin is on the die boundary. The pin order files give each pin's
 name, edge, layer and position, and the table below summarizes them.
 
-.. list-table:: Signal pins by edge (layout-03)
+.. list-table:: Signal pins by edge (layout-12)
    :header-rows: 1
    :widths: 10 34 10 10 36
 
@@ -121,7 +114,9 @@ name, edge, layer and position, and the table below summarizes them.
      -
 
 The pin shapes are 0.024 um x 0.084 um on M5, 0.032 um x 0.070 um on M7 and
-0.084 um x 0.024 um on M4.
+0.084 um x 0.024 um on M4. The flow's pin placement has not changed since
+release 1.0, so the pin order files, which were made from layout-03's DEF,
+hold for layout-12.
 
 The south pins are the order handed to setup. From west to east they hold
 ``pp_valid``, ``pp_ready`` and ``pp_end_of_draw``, then triangle 0 and then
@@ -168,7 +163,7 @@ centred at y = 5.68 + 10k um and VSS stripes at y = 3.08 + 10k um, for k = 0
 to 13. The chip's grid connects to the M9 stripes, over which sign-off feeds
 the block.
 
-.. list-table:: Supply current at full rate (layout-03, estimate)
+.. list-table:: Supply current at full rate (signoff-05, estimate)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -177,29 +172,29 @@ the block.
      - Source
    * - Power of the block, ``test=workload`` (1.672 triangles a cycle),
        ``func`` at 888.9 ps, TT, extracted parasitics
-     - 167.9 mW
+     - 164.57 mW
      - sign-off's power check
    * - of which the 20 macros
-     - 107.9 mW
-     - sign-off's power check
-   * - of which the cells (clock tree 9.1 mW, leakage 3.0 mW)
-     - 60.0 mW
+     - 107.96 mW
+     - 164.57 mW less the cells
+   * - of which the cells (clock 8.58 mW, leakage not recorded)
+     - 56.61 mW
      - sign-off's power check
    * - Current in VDD and out of VSS at 0.7 V
-     - 240 mA
-     - 167.9 mW / 0.7 V
+     - 235 mA
+     - 164.57 mW / 0.7 V
    * - Mean current of one M9 pin stripe
-     - 7.5 mA
-     - 240 mA / 32
+     - 7.3 mA
+     - 235 mA / 32
    * - Largest current of one grid segment, VDD and VSS
-     - 2.5 mA, 2.7 mA, both on M8
-     - sign-off's IR analysis
+     - not recorded
+     - 
 
 Sign-off adds the requirements' figure of each macro (1.8 mW for a 64x256
 macro and 0.7 mW for a 64x64 macro) to the power that the macro's Liberty view
 gives for the workload, so the macro power above holds both. The
-requirements' figures alone would give 31.6 mW for the macros, 91.6 mW for
-the block and 131 mA. The chip's grid should be sized for the larger figure.
+requirements' figures alone would give 31.6 mW for the macros, 88.2 mW for
+the block and 126 mA. The chip's grid should be sized for the larger figure.
 Both rest on the typical-only SRAM views and leave out glitch power, so they
 are estimates. No figure at the SS corner (0.63 V) was computed.
 
@@ -210,7 +205,7 @@ IR drop
 The static drop was computed by sign-off at the power above, with ideal
 supplies on the block's M9 pin stripes. It is the drop inside the block only.
 
-.. list-table:: Static IR drop inside the block (layout-03, estimate)
+.. list-table:: Static IR drop inside the block (signoff-05, estimate)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -219,18 +214,19 @@ supplies on the block's M9 pin stripes. It is the drop inside the block only.
      - Share of 3%
      - Worst place
    * - VDD
-     - 14.8 mV, 2.11%
-     - 70%
-     - a leaf buffer of the ``core_clk`` tree, (283.7, 122.3) um
+     - 16.8 mV, 2.40%
+     - 80%
+     - a leaf buffer of the ``core_clk`` tree (``clkbuf_leaf_23_core_clk``),
+       (283.9, 122.9) um
    * - VSS
-     - 11.8 mV, 1.69%
-     - 56%
-     - a leaf buffer of the ``core_clk`` tree, (324.6, 122.6) um
+     - 12.5 mV, 1.78%
+     - 59%
+     - a buffer of the slew repair (``load_slew26262``), (153.3, 136.6) um
 
 The requirements allow 3% static drop per rail. In the chip the drop of the
 chip's grid down to the block's pins adds to the drop inside the block, so
-the 3% is shared between the two levels. The block takes 2.11% on VDD and
-1.69% on VSS at 0.7 V, which leaves 0.89% (6.2 mV) on VDD and 1.31% (9.2 mV)
+the 3% is shared between the two levels. The block takes 2.40% on VDD and
+1.78% on VSS at 0.7 V, which leaves 0.60% (4.2 mV) on VDD and 1.22% (8.5 mV)
 on VSS to the chip's grid. VDD sets the chip's share. The share that the block
 may take is for the chip team to set, and the block's own limit must then be
 tightened to it.
@@ -268,7 +264,7 @@ other end of each port, which means at the block's clock pin earlier by the
 insertion delay below. A difference between the two is taken from the
 neighbour's budget.
 
-.. list-table:: Insertion delay from the clock pin (layout-03, extracted, sign-off's clocks check)
+.. list-table:: Insertion delay from the clock pin (signoff-05, extracted, sign-off's clocks check)
    :header-rows: 1
    :widths: 14 14 20 26 26
 
@@ -279,38 +275,46 @@ neighbour's budget.
      - All registers
    * - ``core_clk``
      - SS
-     - 487.6 ps
-     - within 7.8 ps (2,874 registers)
-     - 479.8 to 497.6 ps
+     - 296.0 ps
+     - within 15.4 ps (2,871 registers)
+     - not recorded
    * - ``core_clk``
      - TT
-     - 354.7 ps
-     - within 6.7 ps
-     - 347.7 to 361.3 ps
+     - not recorded
+     - within 16.1 ps
+     - not recorded
    * - ``core_clk``
      - FF
-     - 277.9 ps
-     - within 6.9 ps
-     - 270.9 to 284.5 ps
+     - 193.2 ps
+     - within 17.9 ps
+     - not recorded
    * - ``reg_clk``
      - SS
-     - 282.7 ps
-     - within 2.6 ps (75 registers)
-     - 280.1 to 283.2 ps
+     - not recorded
+     - not recorded
+     - not recorded
    * - ``reg_clk``
      - TT
-     - 203.1 ps
-     - within 0.8 ps
-     - 202.2 to 203.4 ps
+     - not recorded
+     - not recorded
+     - not recorded
    * - ``reg_clk``
      - FF
-     - 156.6 ps
-     - within 0.4 ps
-     - 156.2 to 157.0 ps
+     - not recorded
+     - not recorded
+     - not recorded
+
+The spread of the ``core_clk`` port registers meets the specification's bar
+of 44.4 ps but not release 1.2's own target of 7.8 ps. At FF the port
+registers behind clock gates arrive early against the others, because the
+gates are regular-threshold cells and the tree is built from super-low
+threshold cells (layout-08, layout-09). The project's own check reads the
+port registers 27.8 ps apart from first to last at FF, and their mean at SS
+at 293.6 ps (signoff-05).
 
 The timing uses 25 ps of setup and 8 ps of hold uncertainty on both clocks
 and 5% on-chip variation on cells and wires (10% on the macros). The worst
-clock slew in the block is 26.2 ps at TT.
+clock slew at the registers is 26.4 ps at TT.
 
 
 Port budgets
@@ -460,7 +464,7 @@ takes the inverted output of the one before it, so a chain of odd length
 gives its input inverted at its output. The RTL ties ``scan_out`` to 0,
 because the chains are stitched in the layout, so only the netlist shifts.
 
-.. list-table:: Scan chains (layout-03)
+.. list-table:: Scan chains (layout-12)
    :header-rows: 1
    :widths: 28 24 20 28
 
@@ -468,22 +472,21 @@ because the chains are stitched in the layout, so only the netlist shifts.
      - Clock
      - Flops each
      - Output polarity
-   * - 0 to 4, 6 to 10
+   * - 0 to 10
      - ``core_clk``
-     - 990
-     - as shifted in
-   * - 5
-     - ``core_clk``
-     - 989
-     - inverted
+     - at most 990, each chain's length not recorded
+     - not recorded
    * - 11
      - ``reg_clk``
-     - 81
-     - inverted
+     - not recorded
+     - not recorded
 
-The chains hold all 10,970 flops. No chain ends on the first stage of a
-synchronizer. A shift simulation of the final netlist through every chain
-(2,012 cycles, 13,174 bits compared) passed in layout-03.
+The chains hold all 10,970 flops, and the longest holds 990 (signoff-05).
+The flow stitches the chains again in the order of the clock tree, so a
+chain's length, and with it its output polarity, must be read from the
+hand-off netlist. No chain ends on the first stage of a synchronizer. A
+shift simulation of the final netlist through every chain (2,012 cycles,
+13,174 bits compared) passed in signoff-05 and release-02.
 
 Memory BIST
 -----------
@@ -497,7 +500,7 @@ and the outcome of a refused start are given in the SPRAY-PA interface
 specification, section Registers. A run takes 1,304 ``core_clk`` cycles, and
 the slot table clear after it 64 more, during which every functional port is
 held not ready. The testbench run ``test=bist`` measured 1,344 cycles from the
-start request on the register port to the read that shows done (signoff-02).
+start request on the register port to the read that shows done (signoff-05).
 
 
 Views
@@ -506,11 +509,13 @@ Views
 ``make views`` builds the hand-off views from the routed database of the
 layout run. Each view is read back in a fresh timing session, and the
 figures of that check are entered in the table below for the run named
-there. The views of layout-03 are built, each in its own folder of the
-build (``gds``, ``lef``, ``liberty``, ``verilog``, ``spef`` and ``sdc``).
-The records views-01 and views-02 give how they were made and checked.
+there. ``make signoff`` built the views of layout-12 in signoff-05 and
+release-02, each in its own folder of the build (``gds``, ``lef``,
+``liberty``, ``verilog``, ``spef`` and ``sdc``). The records views-01 and
+views-02 give how the views are made and checked. The sizes of layout-12's
+files were not recorded.
 
-.. list-table:: Hand-off views (layout-03)
+.. list-table:: Hand-off views (layout-12)
    :header-rows: 1
    :widths: 14 24 18 18 26
 
@@ -523,32 +528,32 @@ The records views-01 and views-02 give how they were made and checked.
      - the layout with filler and decap cells (no metal fill)
      - one
      - chip assembly, DRC
-     - ``spray_pa.gds``, 249.6 MB
+     - ``spray_pa.gds``
    * - LEF abstract
      - outline, pins, obstructions
      - one
      - chip floorplan and routing
-     - ``spray_pa.lef``, 0.3 MB
+     - ``spray_pa.lef``
    * - Liberty
      - timing of the ports in ``func``
      - SS and FF
      - chip timing
-     - ``spray_pa_SS.lib``, 4.9 MB, ``spray_pa_FF.lib``, 5.0 MB
+     - ``spray_pa_SS.lib``, ``spray_pa_FF.lib``
    * - Netlist
      - with physical cells (taps, fill, decap) and without them
      - one
      - chip LVS, simulation and timing
-     - ``spray_pa_physical.v``, 38.8 MB, ``spray_pa.v``, 18.0 MB
+     - ``spray_pa_physical.v``, ``spray_pa.v``
    * - SPEF
      - extracted parasitics
      - SS, TT and FF
      - chip timing
-     - ``spray_pa_SS.spef`` and two more, 349.6 MB each
+     - ``spray_pa_SS.spef`` and two more
    * - SDC
      - clocks, budgets, exceptions
      - ``func``, ``mbist``, ``shift``, each at SS and FF
      - chip timing, budgets
-     - ``spray_pa_func_SS.sdc`` and five more, 4 to 6 kB each
+     - ``spray_pa_func_SS.sdc`` and five more
 
 .. list-table:: Read-back of the views against sign-off, worst slack (ps)
    :header-rows: 1
@@ -561,34 +566,37 @@ The records views-01 and views-02 give how they were made and checked.
      - Sign-off
      - Run
    * - ``func``
-     - +23.0
-     - +26.5
-     - +9.6
-     - +9.4
-     - views-02
+     - not recorded
+     - +7.6
+     - not recorded
+     - +7.7
+     - signoff-05, release-02
    * - ``mbist``
-     - +23.0
-     - +26.5
-     - +9.6
-     - +9.4
-     - views-02
+     - not recorded
+     - +7.6
+     - not recorded
+     - +7.7
+     - signoff-05, release-02
    * - ``shift``
-     - +187.9
-     - +193.2
-     - +9.6
-     - +9.4
-     - views-02
+     - not recorded
+     - +185.6
+     - not recorded
+     - +7.7
+     - signoff-05, release-02
 
-Each SDC was read in a session of its own on the hand-off netlist and SPEF,
-with no unmatched object and no unconstrained endpoint. Every figure is
-within 5.3 ps of sign-off's, inside the check's 15 ps tolerance. The
-read-back and the Liberty models time each arc of a cell alone, as sign-off
-does: where two inputs of a cell carry one net, the router's timer would
-otherwise let them switch together, which read the register bridge's
-crossing path in ``shift`` 17 ps later (views-01 missed by 22.1 ps there;
-the record views-02 gives the cause). The hand-off SPEF comes from the
-router's extraction and sign-off extracts with its own; the two differ by
-some 5 ps on that path. The Liberty models, the LEF abstract and the GDS
+Each SDC was read in a session of its own on the hand-off netlist and SPEF.
+The check fails on an unconstrained endpoint or a constraint fault, and in
+signoff-05 and release-02 every one of the six sessions passed within the
+check's tolerance of 15 ps of sign-off's figure. The read-back's own slack
+figures of layout-12 were not recorded.
+
+The read-back and the Liberty models time each arc of a cell alone, as
+sign-off does. Where two inputs of a cell carry one net, the router's timer
+would otherwise let them switch together, which on layout-03 read the
+register bridge's crossing path in ``shift`` 17 ps later (views-01 missed by
+22.1 ps there, and views-02 gives the cause). The hand-off SPEF comes from
+the router's extraction, and sign-off extracts with its own. On layout-03 the
+two differed by some 5 ps on that path (views-02). The Liberty models, the LEF abstract and the GDS
 were not read back into a parent design.
 
 
@@ -607,8 +615,9 @@ used at every corner with a 10% derate.
 - DRC beyond the flow's deck, which is the only one for ASAP7.
 - The flow's own DRC deck in its deep mode over the whole die as one piece.
   The whole die was checked flat in 68 windows, each with a 2 um border
-  (run drc-01): no judged marker, 279,532 markers of stock rules. A rule
-  that reaches farther than 2 um sees only its window and border there.
+  (signoff-05, release-02): no judged marker, 336,958 markers of stock
+  rules. A rule that reaches farther than 2 um sees only its window and
+  border there.
 - LVS, for which ASAP7 has no deck. Sign-off traced the metal to the pins.
 - Antenna rules, which ASAP7 does not have.
 - Scan capture (``scan_en`` at 0 with ``test_mode`` at 1), the switching of
@@ -618,10 +627,7 @@ used at every corner with a 10% derate.
 - The resets at a ``reg_clk`` period other than 5 ns.
 - The Liberty models, the LEF abstract and the GDS in a parent design.
 
-The misses of layout-01 are closed in layout-03, and signoff-02 passed with
-the scan port budgets in its constraints. The VSS drop is 1.69% against 3%,
-and no judged DRC marker was found at the power grid's via stacks in the
-sampled windows. The project's own checks on layout-03 give an SRAM clock lead
-of 43.2 to 64.8 ps at SS, with none of the 24 clock pins outside 40 to 80 ps,
-and an SRAM hold margin of 51.8 ps worst at FF, with none of the 648 pin
-groups under 45 ps.
+The project's own checks on layout-12 (signoff-05) give an SRAM clock lead
+of 47.6 to 74.0 ps at SS, with none of the 24 clock pins outside 40 to 80 ps,
+and an SRAM margin of 55.0 ps worst, in hold at FF on the write address of
+``u_count_unit.u_table0``, with none of the 648 pin groups under 45 ps.
