@@ -129,6 +129,9 @@ while {[llength $work]} {
   lappend work {*}$inputs
 }
 utl::info FLW 81 "[llength $added] cells added, [llength $removed] cells of the old cones removed"
+set removed_file [open $::env(REPORTS_DIR)/6_0_eco_removed.txt w]
+puts $removed_file [join [lsort -dictionary $removed] \n]
+close $removed_file
 
 # first places
 # each new cell starts at the mean place of the start cells that it reads or

@@ -12,11 +12,13 @@ The patch is written as Tcl lists that the layout's ECO script applies.
 """
 
 import argparse
+import ast
 import glob
 import gzip
 import hashlib
 import os
 import re
+import subprocess
 import sys
 from collections import Counter
 
@@ -72,7 +74,97 @@ def read_liberty_functions(paths):
                     text = match.group(1)
                     text = text.replace("!", "~").replace("*", "&").replace("+", "|")
                     functions.setdefault(cell, {})[pin] = compile(text, cell, "eval")
+                    TEXTS.setdefault(cell, {})[pin] = text
     return functions
+
+
+TEXTS = {}
+
+
+# formal check of the functions that simulation matched
+
+def smt_expression(node, names):
+    if isinstance(node, ast.Expression):
+        return smt_expression(node.body, names)
+    if isinstance(node, ast.Name):
+        return names[node.id]
+    if isinstance(node, ast.Constant):
+        return "true" if node.value else "false"
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return "(not %s)" % smt_expression(node.operand, names)
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+        return "(%s %s %s)" % (operator, smt_expression(node.left, names), smt_expression(node.right, names))
+    raise ValueError("unread cell function %s" % ast.dump(node))
+
+
+class Formula:
+    """Cones of both netlists as SMT definitions over shared leaves."""
+
+    def __init__(self, functions, pins):
+        self.functions = functions
+        self.pins = pins
+        self.lines = []
+        self.defined = {}
+        self.leaves = {}
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = "v%d" % len(self.leaves)
+            self.lines.append("(declare-const %s Bool)" % self.leaves[key])
+        return self.leaves[key]
+
+    def net(self, netlist, tag, net, port_key):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.defined:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'b1"):
+                self.defined[(tag, current)] = "true" if current == "1'b1" else "false"
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            cell = netlist.cells[driver[0]] if driver else None
+            if driver is None or sequential(cell, self.functions) or driver[1] not in self.functions[cell]:
+                key = "pin:%s/%s" % driver if driver else port_key(current)
+                self.defined[(tag, current)] = self.leaf(key)
+                stack.pop()
+                continue
+            directions = self.pins.get(cell, {})
+            inputs = {pin: net for pin, net in netlist.pins[driver[0]].items() if directions.get(pin) == "INPUT"}
+            missing = [net for net in inputs.values() if (tag, net) not in self.defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            names = {pin: self.defined[(tag, net)] for pin, net in inputs.items()}
+            name = "%s%d" % (tag, len(self.defined))
+            expression = smt_expression(ast.parse(TEXTS[cell][driver[1]], mode="eval"), names)
+            self.lines.append("(define-fun %s () Bool %s)" % (name, expression))
+            self.defined[(tag, current)] = name
+            stack.pop()
+        return self.defined[(tag, net)]
+
+
+def prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key):
+    """The pairs whose nets differ for some register and port values, or
+    whose proof is undecided."""
+    if not pairs:
+        return set()
+    formula = Formula(functions, pins)
+    queries = []
+    for new_net, layout_net in pairs:
+        left = formula.net(new, "n", new_net, port_key)
+        right = formula.net(layout, "l", layout_net, layout_port_key)
+        queries.append("(push 1)\n(assert (not (= %s %s)))\n(check-sat)\n(pop 1)" % (left, right))
+    script = "\n".join(formula.lines + queries) + "\n"
+    result = subprocess.run(["z3", "-in", "-T:600"], input=script, capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs):
+        raise SystemExit("eco_patch: the prover gave %d answers for %d matches: %s" % (
+            len(answers), len(pairs), (result.stdout + result.stderr)[-400:]))
+    return {pair for pair, answer in zip(pairs, answers) if answer != "unsat"}
 
 
 # netlists
@@ -377,13 +469,13 @@ def main():
             continue
         if net.startswith("clknet") or net.startswith("1'b"):
             continue
-        by_value.setdefault(value, net)
+        by_value.setdefault(value, []).append(net)
     for port in layout.ports:
         width = layout.widths.get(port)
         bits = [port] if not width else ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)]
         for bit in bits:
             if bit in layout.loads:
-                by_value[leaf_value("port:%s" % bit)] = port_in_layout(bit)
+                by_value[leaf_value("port:%s" % bit)] = [port_in_layout(bit)]
 
     # registers whose next state is new or differs
     def data_pins(netlist, name):
@@ -406,7 +498,36 @@ def main():
             if pin not in old_pins or net in tainted or new_values.get(net) != layout_values.get(old_pins[pin]):
                 changed.append((name, pin))
 
-    # cone of the new and changed register inputs down to existing functions
+    # cone of the new and changed register inputs down to existing functions;
+    # each match is proved, and one that fails gives way to the next net of
+    # that function or to a copy
+    rejected = set()
+    for attempt in range(8):
+        copied, nets, connections, registers = build_patch(
+            args, new, pins, functions, new_values, tainted, by_value, added, changed, rejected)
+        pairs = [(net, target) for net, (kind, target) in nets.items() if kind == "layout"]
+        failed = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key)
+        print("eco_patch: round %d, %d matches, %d disproved" % (attempt + 1, len(pairs), len(failed)))
+        if not failed:
+            break
+        rejected |= failed
+        others = [(net, target) for net, _ in failed for target in by_value[new_values[net]][:64]
+                  if (net, target) not in rejected]
+        rejected |= prove_equal(others, new, layout, functions, pins, port_key, layout_port_key)
+    else:
+        raise SystemExit("eco_patch: matches still fail after eight rounds")
+
+    # report
+    kinds = Counter(kind for kind, _ in nets.values())
+    write_patch(args.out, added, new, copied, connections, registers, changed)
+    print("eco_patch: %d new registers and clock gates, %d changed register inputs, %d gates copied, "
+          "%d nets taken from the layout, %d new nets" % (len(added), len(changed), len(copied),
+                                                           kinds["layout"], kinds["new"]))
+    for name, pin in changed:
+        print("eco_patch: changed input %s/%s" % (name, pin))
+
+
+def build_patch(args, new, pins, functions, new_values, tainted, by_value, added, changed, rejected):
     copied = {}
     nets = {}
     connections = []
@@ -418,9 +539,11 @@ def main():
         if net in ("1'b0", "1'b1"):
             nets[net] = ("constant", net[-1])
             return nets[net]
-        if value is not None and net not in tainted and value in by_value and value not in (0, MASK):
-            nets[net] = ("layout", by_value[value])
-            return nets[net]
+        if value is not None and net not in tainted and value not in (0, MASK):
+            for target in by_value.get(value, []):
+                if (net, target) not in rejected:
+                    nets[net] = ("layout", target)
+                    return nets[net]
         driver = new.driver.get(net)
         if driver is None:
             raise SystemExit("eco_patch: net %s of the new netlist has no driver and no match in the layout" % net)
@@ -458,15 +581,7 @@ def main():
                 registers.append((name, pin, layout_net(net)))
     for name, pin in changed:
         registers.append((name, pin, layout_net(new.pins[name][pin])))
-
-    # report
-    kinds = Counter(kind for kind, _ in nets.values())
-    write_patch(args.out, added, new, copied, connections, registers, changed)
-    print("eco_patch: %d new registers and clock gates, %d changed register inputs, %d gates copied, "
-          "%d nets taken from the layout, %d new nets" % (len(added), len(changed), len(copied),
-                                                           kinds["layout"], kinds["new"]))
-    for name, pin in changed:
-        print("eco_patch: changed input %s/%s" % (name, pin))
+    return copied, nets, connections, registers
 
 
 def layout_net_of_output(source, nets, args, new):
