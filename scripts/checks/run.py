@@ -9,15 +9,15 @@ import time
 FOLDER = os.path.dirname(os.path.abspath(__file__))
 CASES = "tests/cases/checks"
 
-# key and command, with {def}, {netlist}, {order}, {work}, {threads} and any --set NAME=VALUE from the command line
+# key and command, with {def}, {netlist}, {order}, {work}, {threads}, {parasitics} and any --set NAME=VALUE from the command line
 CHECKS = [
     ("scan_chains", "{python} {folder}/scan_chains.py {netlist} {order}"),
     ("scan_shift", "{python} {folder}/scan_shift.py {netlist} --work {work}/scan_shift --threads {threads}"),
     ("slvt_share", "{python} {folder}/slvt_share.py {def}"),
     ("utilization", "{python} {folder}/utilization.py {def} --config flow/config.mk"),
-    ("sram_paths", "tclsh {folder}/sram_paths.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/sram_paths -jobs {threads}"),
+    ("sram_paths", "tclsh {folder}/sram_paths.tcl -def {def} -parasitics {parasitics} -out {work}/sram_paths -jobs {threads}"),
     ("cell_budget", "{python} {folder}/cell_budget.py {netlist} {def}"),
-    ("clock_insertion", "tclsh {folder}/clock_insertion.tcl -def {def} -parasitics build/signoff/full/parasitics -out {work}/clock_insertion"),
+    ("clock_insertion", "tclsh {folder}/clock_insertion.tcl -def {def} -parasitics {parasitics} -out {work}/clock_insertion"),
     ("reset_unknown", "make --no-print-directory reset-unknown RESET_UNKNOWN_DIR={work}/reset_unknown"),
     ("reset_unknown_netlist", "make --no-print-directory reset-unknown RESET_UNKNOWN_DIR={work}/reset_unknown NETLIST={netlist}"),
 ]
@@ -108,7 +108,8 @@ def main():
         return 1
     values = {"python": shlex.quote(sys.executable), "folder": shlex.quote(FOLDER), "def": shlex.quote(arguments.def_file),
               "netlist": shlex.quote(arguments.netlist), "order": "--order " + shlex.quote(arguments.order) if arguments.order else "",
-              "work": shlex.quote(arguments.work), "threads": arguments.threads}
+              "work": shlex.quote(arguments.work), "threads": arguments.threads,
+              "parasitics": "build/signoff/full/parasitics"}
     for setting in arguments.set:
         name, _, value = setting.partition("=")
         values[name] = shlex.quote(value)
