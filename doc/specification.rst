@@ -52,7 +52,8 @@ interface specification.
        at the floorplan and 49.4% placed (layout-03)
    * - Flops
      - 10,970, of which 10,889 on ``core_clk`` in eleven scan chains and 81
-       on ``reg_clk`` in one (see Flop budget and scan chains)
+       on ``reg_clk`` in one; 11,036 from release 1.3 on (see Flop budget
+       and scan chains)
 
 
 Slots
@@ -1934,6 +1935,14 @@ full and about 990 flops long. A growth of more than 111 core flops needs a
 cut elsewhere, because the chain count is fixed. The chains are stitched by
 location after the first global placement, and the longest chain of layout-03
 holds 990 flops.
+
+Release 1.3 adds 66 ``core_clk`` flops, the two stall counters and their
+sampled conditions, so 10,955 of the 11,000 places are taken. The ECO joins
+the new flops to the chain that passes nearest to them, chain 1, and moves
+runs of neighbouring flops from each full chain to the next chain west or
+east, at the edge between their bands. Chains 0 to 5 then hold 1,000 flops,
+chain 6 holds 995 and chains 7 to 10 hold 990. A further 45 core flops would
+fill every chain.
 
 Results
 =======

@@ -23,14 +23,16 @@ remove_fillers
 global_route -start_incremental
 
 # new cells
-# the new registers take the scan twin of their flop, as the flow's scan swap does
+# the new registers take the scan twin of their flop, as the flow's scan swap
+# does, and their names the escaped brackets that the netlist reader gives the
+# others: a plain bracket reads as a bus bit in the SPEF and the timer
 set added {}
 foreach entry $eco_registers {
   lassign $entry name master
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
     set master SDFHx${size}_ASAP7_75t_$vt
   }
-  lappend added [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend added [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
 }
 foreach entry $eco_gates {
   lassign $entry name master
@@ -46,6 +48,9 @@ set deferred {}
 foreach entry $eco_pins {
   lassign $entry inst_name pin kind net_name
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   set iterm [$inst findITerm $pin]
   switch $kind {
     port {
@@ -545,7 +550,7 @@ set order_file [open $::env(ECO_CHAINS_OUT) w]
 dict for {chain names} $chains {
   set index 0
   foreach name $names {
-    puts $order_file "$chain $index $name"
+    puts $order_file "$chain $index [string map {\\[ [ \\] ]} $name]"
     incr index
   }
 }
