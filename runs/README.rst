@@ -37,6 +37,12 @@ release run, from a clean checkout, on the same layout. ``spray_pa_density.png``
 shows the routed wire by layer and the global route's overflow of
 layout-12, and ``spray_pa_routed.png`` its cells by unit.
 
+Release 1.3's functional ECO: ``eco-01`` records the trials of the patch and
+of its layout script on layout-12's routed database, and ``eco-02`` the ECO
+layout that ``make eco1-layout`` builds, with its whole sign-off run at the
+level ``spray_pa_eco1``. ``spray_pa_eco1_routed.png`` shows its cells by
+unit.
+
 .. list-table::
    :header-rows: 1
 
@@ -248,7 +254,7 @@ layout-12, and ``spray_pa_routed.png`` its cells by unit.
      - +3.8 (sign-off, FF)
      - 2.7% of die
      - 0 (router), 0 (sign-off sample), 0 judged on the whole die
-     - 47.7% utilized
+     - 15,415.2 (47.7% utilized)
    * - `layout-07 <layout-07.rst>`_
      - f1b1a00 (release 1.1's RTL)
      - GDS, trial of a 66 ps macro lead request (not kept)
@@ -326,3 +332,25 @@ layout-12, and ``spray_pa_routed.png`` its cells by unit.
      - as layout-12
      - 0 (router), 0 (sign-off sample), 0 judged on the whole die
      - 47.6% utilized
+   * - `eco-01 <eco-01.rst>`_
+     - release 1.2 with ``eco/rtl.patch``
+     - ECO trials A to H on layout-12's routed database
+     - 118,243 + 475 to 605 cells
+     - 11,036
+     - -444.8 (A) to +12.0 (G) (flow's extraction)
+     - not recorded
+     - -165.9 (A) to +8.5 (G) (flow's extraction)
+     - not recorded
+     - 1,874 (router, D), 0 from E on
+     - not recorded
+   * - `eco-02 <eco-02.rst>`_
+     - release 1.2 with ``eco/rtl.patch`` (f299503)
+     - ECO GDS, sign-off at ``spray_pa_eco1`` SIGNOFF PASS
+     - 118,746 placed (605 added, 102 removed)
+     - 11,036
+     - +26.2 (sign-off, SS func)
+     - 0
+     - +8.1 (sign-off, FF)
+     - not recorded
+     - 0 (router), 0 (sign-off sample)
+     - 15,415.2 (47.7% utilized)

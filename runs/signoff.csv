@@ -17,3 +17,21 @@ spray_pa,standard_cell_power_mw,56.6095
 spray_pa,synth_cells,95751
 spray_pa,timed_endpoints,84251
 spray_pa,wire_length_um,2.31958e+06
+spray_pa_eco1,bench_mbist_cycles,1344
+spray_pa_eco1,bench_ref_latency_cycles,10
+spray_pa_eco1,bench_triangles_per_clock,1.672
+spray_pa_eco1,cell_area_um2,15415.2
+spray_pa_eco1,core_area_um2,87033.5
+spray_pa_eco1,die_area_um2,88713.6
+spray_pa_eco1,excepted_endpoints,10236
+spray_pa_eco1,exceptions,15
+spray_pa_eco1,hold_slack_ns,0.008082
+spray_pa_eco1,max_delays_ns,0.888
+spray_pa_eco1,multicycles,7
+spray_pa_eco1,period_ns,0.8889
+spray_pa_eco1,power_mw,164.462
+spray_pa_eco1,setup_slack_ns,0.026222
+spray_pa_eco1,standard_cell_power_mw,56.5036
+spray_pa_eco1,synth_cells,96458
+spray_pa_eco1,timed_endpoints,84653
+spray_pa_eco1,wire_length_um,2.33689e+06
