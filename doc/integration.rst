@@ -26,6 +26,17 @@ constraints, and its flow changes the clock tree, the hold repair and the
 repairs on the routed database. A figure of release 1.2 that no run record
 holds is marked as not recorded.
 
+Release 1.3, which is built but not yet released, adds the registers
+PORT_STALLS (0x06) and BANK_STALLS (0x07) by a functional ECO on release
+1.2's routed layout. Outline, pins, pin orders, power grid, constraints and
+clock tree stay release 1.2's, and 605 cells are added and 102 removed. Its
+ECO layout signed off at the level ``spray_pa_eco1`` in run eco-02 with
+setup at SS +26.2 ps, hold at FF +8.1 ps, port skew 17.9 ps at FF, IR drop
+2.40%, standard cells 56.50 mW and ``power_mw`` 164.46 mW (est.). It holds
+11,036 flops, with scan chains 0 to 5 at 1,000 flops, chain 6 at 995 and
+chains 7 to 10 at 990. The hand-off views built from it miss the read-back
+by 24 ps of setup (eco-02), so release 1.2's views remain the ones to use.
+
 
 Outline
 =======

@@ -293,11 +293,53 @@ Release 1.3 adds two registers, PORT_STALLS at 0x06 and BANK_STALLS at 0x07,
 by a functional ECO on release 1.2's routed database. Their function is given
 in the SPRAY-PA interface specification, section Stall counters, and in the
 SPRAY-PA specification, section Bank stalls. Release 1.2's RTL and scripts
-stay as they are, so that make rebuilds its database, and the RTL change
-stands as a patch against release 1.2's RTL in ``eco/``. It registers the
-two stall conditions and puts each counter behind a clock gate of its own.
+stay as they are, so that make rebuilds its database, and the RTL and bench
+changes stand as patches against release 1.2's in ``eco/``. The RTL patch
+registers the two stall conditions and puts each counter behind a clock gate
+of its own.
 
-The ECO has a sign-off level of its own, ``spray_pa_eco1``, whose limits are
-those of ``spray_pa``. Release 1.3 is signed off when one ``make signoff``
-run gives ``SIGNOFF PASS`` at both levels and the project's own checks pass.
-It has not been built or signed off, so this section holds no figure.
+The ECO is a script on release 1.2's routed database (``eco/eco.tcl``). Its
+patch is taken from the synthesized netlist of the patched RTL: registers
+are matched by name, and the cones of the new and changed registers are
+copied into the layout down to nets whose function the layout already has,
+each such match proved by the SMT solver (eco-01). The ECO has a sign-off
+level of its own, ``spray_pa_eco1``, whose limits are those of ``spray_pa``
+and whose ``[frozen]`` table starts at release 1.2's layout.
+
+.. list-table:: Release 1.3's ECO layout (eco-02) against release 1.2 (release-02)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 ECO
+   * - Verdict
+     - ``SIGNOFF PASS spray_pa``, 29 passed
+     - ``SIGNOFF PASS spray_pa_eco1``, 29 passed (recorded run)
+   * - Cells added, removed
+     -
+     - 605 (goal at most 1,000), 102
+   * - Setup at SS, hold at SS and FF
+     - +7.6 ps, +23.1 ps, +7.7 ps
+     - +26.2 ps, +22.9 ps, +8.1 ps
+   * - Port skew at FF
+     - 17.9 ps
+     - 17.9 ps
+   * - Standard cells, ``power_mw`` (est.)
+     - 56.61 mW, 164.57 mW
+     - 56.50 mW, 164.46 mW
+   * - IR drop, worst rail (est.)
+     - 2.40%
+     - 2.40%
+   * - Flops, longest chain
+     - 10,970, 990
+     - 11,036, 1,000
+   * - Own checks
+     - 9 pass
+     - 9 pass on the ECO layout
+   * - Views read back
+     - within 0.015 ns
+     - setup at SS 24 ps off, in ``signoff/pending``
+
+The release run of release 1.3 has not been made. Port skew and the views'
+read-back stand in ``signoff/pending``.
