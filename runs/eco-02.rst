@@ -157,9 +157,13 @@ against this run. The read-back fails::
 The views' worst setup path is the port counter's increment into
 ``u_reg_file.port_stalls_q[30]``. Its clock paths agree with sign-off's within
 4 ps, but its data arrives at 1,191.9 ps against sign-off's 1,170.9 ps, so
-the views' extraction of the copied increment reads 21 ps slower. Release
-1.2's views agreed within 15 ps. The cause was not traced, and the miss stands
-in ``signoff/pending`` as ``views-check``.
+the views' extraction of the copied increment reads 21 ps slower. The views'
+SPEF at SS, extracted by the router from its database, holds 492.1 pF of net
+capacitance against 460.8 pF in sign-off's, extracted from the DEF, and 7.17
+against 6.54 fF on the increment's net ``eco_net_233``. Release 1.2's views
+agreed within 15 ps, so its worst paths may have been less sensitive to this;
+its views' SPEF was not kept to compare. Why the two extractions differ was
+not traced, and the miss stands in ``signoff/pending`` as ``views-check``.
 
 Not run here
 ============
