@@ -142,6 +142,18 @@ were added: the bench of release 1.3 drives a slightly different workload
 (its register pool waits eight cycles after its writes), so the two figures
 are not from the same activity.
 
+Whole-die rule deck
+===================
+
+``make layout-drc`` on the ECO's GDS, apart from the sign-off run and on the
+same GDS, in 68 windows five at a time (4,341 s)::
+
+   windows 68, markers in the windows and their borders 712728, counted once 339361
+   rules 258, judged markers 0, markers in stock rules 339361
+
+Release 1.2's GDS had 336,958 markers of stock rules and none judged
+(release-02).
+
 Hand-off views
 ==============
 
