@@ -50,11 +50,19 @@ $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PHYSICAL_NETLIST) &: $(VIEWS_DB) flow/view
 
 # parasitics
 # the platform's rules hold one model, so the typical and fast files are
-# copies of the one extraction
-$(VIEWS)/spef/spray_pa_SS.spef: $(VIEWS_DB) flow/views/parasitics.tcl
+# copies of the one extraction; OpenROAD extracts them from the final DEF, as
+# sign-off does, because laypnr's extraction of the same DEF with the same
+# rules held 6.8% more net capacitance (492.1 against 460.8 pF at SS on the
+# ECO layout), and the views' read-back then missed sign-off by 24 ps
+# (runs/eco-02.rst)
+VIEWS_DEF = $(VIEWS_SOURCE)/final/spray_pa.def
+VIEWS_LEFS = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(VIEWS_PLATFORM)/lef/fakeram7_64x256.lef $(VIEWS_PLATFORM)/lef/fakeregfile_64x64.lef
+$(VIEWS)/spef/spray_pa_SS.spef: $(VIEWS_DEF) flow/views/parasitics.tcl
 	mkdir -p $(@D)
-	VIEWS_THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(VIEWS_PLATFORM) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$@ \
-	  $(LAYOUT_EXE) -exit flow/views/parasitics.tcl > $(VIEWS)/parasitics.log 2>&1 || { tail -20 $(VIEWS)/parasitics.log; exit 1; }
+	VIEWS_THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(VIEWS_PLATFORM) VIEWS_DEF=$(VIEWS_DEF) VIEWS_LEFS='$(VIEWS_LEFS)' VIEWS_SPEF=$@ \
+	  openroad -exit flow/views/parasitics.tcl > $(VIEWS)/parasitics.log 2>&1 || { tail -20 $(VIEWS)/parasitics.log; exit 1; }
 
 $(VIEWS)/spef/spray_pa_TT.spef $(VIEWS)/spef/spray_pa_FF.spef: $(VIEWS)/spef/spray_pa_SS.spef
 	cp $< $@
