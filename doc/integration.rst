@@ -34,8 +34,9 @@ ECO layout signed off at the level ``spray_pa_eco1`` in run eco-02 with
 setup at SS +26.2 ps, hold at FF +8.1 ps, port skew 17.9 ps at FF, IR drop
 2.40%, standard cells 56.50 mW and ``power_mw`` 164.46 mW (est.). It holds
 11,036 flops, with scan chains 0 to 5 at 1,000 flops, chain 6 at 995 and
-chains 7 to 10 at 990. The hand-off views built from it miss the read-back
-by 24 ps of setup (eco-02), so release 1.2's views remain the ones to use.
+chains 7 to 10 at 990. Its hand-off views read back within 0.4 ps of its
+sign-off run (eco-02); they become the views to use once release 1.3 is
+released.
 
 
 Outline

@@ -339,7 +339,7 @@ and whose ``[frozen]`` table starts at release 1.2's layout.
      - 9 pass on the ECO layout
    * - Views read back
      - within 0.015 ns
-     - setup at SS 24 ps off, in ``signoff/pending``
+     - within 0.4 ps, with the hand-off SPEF now extracted by OpenROAD
 
-The release run of release 1.3 has not been made. Port skew and the views'
-read-back stand in ``signoff/pending``.
+The release run of release 1.3 has not been made. Port skew stands in
+``signoff/pending``.

@@ -158,7 +158,8 @@ Hand-off views
 ==============
 
 ``make eco1-views`` built the views from the ECO layout and read them back
-against this run. The read-back fails::
+against this run. With the SPEF extracted by laypnr, as release 1.2's views
+were, the read-back failed::
 
    mode   corner      setup    signoff     diff       hold    signoff     diff
    func   SS         0.0022     0.0262  -0.0240     0.0271     0.0229  +0.0042
@@ -166,16 +167,24 @@ against this run. The read-back fails::
    shift  SS         0.1117     0.1337  -0.0219     0.0271     0.0229  +0.0042
    FAIL func SS: setup slack 0.0022 ns against sign-off's 0.0262 ns, beyond 0.015 ns
 
-The views' worst setup path is the port counter's increment into
-``u_reg_file.port_stalls_q[30]``. Its clock paths agree with sign-off's within
-4 ps, but its data arrives at 1,191.9 ps against sign-off's 1,170.9 ps, so
-the views' extraction of the copied increment reads 21 ps slower. The views'
-SPEF at SS, extracted by the router from its database, holds 492.1 pF of net
-capacitance against 460.8 pF in sign-off's, extracted from the DEF, and 7.17
-against 6.54 fF on the increment's net ``eco_net_233``. Release 1.2's views
-agreed within 15 ps, so its worst paths may have been less sensitive to this;
-its views' SPEF was not kept to compare. Why the two extractions differ was
-not traced, and the miss stands in ``signoff/pending`` as ``views-check``.
+The views' worst setup path was the port counter's increment into
+``u_reg_file.port_stalls_q[30]``, whose clock paths agreed with sign-off's
+within 4 ps while its data arrived at 1,191.9 ps against sign-off's 1,170.9
+ps. laypnr's extraction held 492.1 pF of net capacitance at SS, and 7.17 fF on
+the increment's net ``eco_net_233``, where sign-off's held 460.8 pF and 6.54
+fF. laypnr extracting the final DEF itself, with sign-off's via resistances
+and the same rules, gave 492.1 pF again, so the extractor and not the
+database makes the difference. The hand-off SPEF is now extracted by
+OpenROAD from the final DEF (``tools/views.mk``), and the read-back passes::
+
+   mode   corner      setup    signoff     diff       hold    signoff     diff
+   func   SS         0.0261     0.0262  -0.0001     0.0233     0.0229  +0.0004
+   func   FF         0.2298     0.2297  +0.0000     0.0081     0.0081  -0.0000
+   mbist  SS         0.0261     0.0262  -0.0001     0.0233     0.0229  +0.0004
+   mbist  FF         0.2298     0.2297  +0.0000     0.0081     0.0081  -0.0000
+   shift  SS         0.1335     0.1337  -0.0002     0.0233     0.0229  +0.0004
+   shift  FF         0.5207     0.5207  +0.0000     0.0081     0.0081  -0.0000
+   PASS read-back of 6 sessions within 0.015 ns of sign-off
 
 Not run here
 ============

@@ -1,5 +1,8 @@
 set_thread_count $::env(VIEWS_THREADS)
-read_db $::env(VIEWS_DB)
+foreach lef $::env(VIEWS_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEWS_DEF)
 
 # via resistance
 # the technology LEF gives the cuts none, so take the platform's figures,
