@@ -18,6 +18,22 @@ Verdict::
 rows were kept. The project's own checks on the ECO layout, with this run's
 extraction, passed (``own checks: 9 pass, 0 open, 0 fail``).
 
+Own checks on the ECO layout, from ``make eco1-checks`` with this run's
+extraction::
+
+   scan_chains 12 chains, longest 1000, 11036 of 11036 scan flops
+   scan_shift 12 chains, 2032 cycles, 13348 bits compared, 0 mismatches
+   slvt_share 18.3% of 118746 logic cells, limit 35%
+   utilization 47.7% placed, 46% at the start (+1.7 points)
+   sram_paths 55.0 ps worst (func FF hold, u_count_unit.u_table0.u_macro waddr_in), 0 of 648 pin groups under 45 ps or untimed
+   cell_budget 118746 placed logic cells (at most 123500), 1479 hold buffers (at most 6000), 89 of them on scan inputs (at most 500)
+   clock_insertion SRAM clock advance 48.7 to 75.5 ps at SS (0 of 24 outside 40 to 80 ps), core_clk mean insertion at the port registers 294.7 ps at SS (at most 365), port-register skew 27.4 ps worst (core_clk FF), 0 misses
+   reset_unknown 0 unknown samples in 200 core_clk and 35 reg_clk cycles after reset
+   reset_unknown_netlist 0 unknown samples in 200 core_clk and 35 reg_clk cycles after reset
+
+The pin orders written from the ECO's DEF (``make pin-orders``) equal those in
+``doc/pins``.
+
 The change
 ==========
 
