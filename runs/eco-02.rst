@@ -206,4 +206,8 @@ Not run here
 ============
 
 ``spray_pa`` was not run again: its layout is layout-12, whose record rows
-are signoff-05's. The release run of release 1.3 has not been made.
+are signoff-05's. The release run of release 1.3 has not been made. A
+``make signoff SIGNOFF_FLAGS=--release`` started from a clean checkout of
+commit b9991c4 rebuilt layout-12 with the DEF of release 1.2 (md5 d5cc14eb)
+and then the ECO with this run's DEF (md5 29a965d9); it had not ended when
+this record was written, and it predates the views' new extraction.
