@@ -174,7 +174,7 @@ Hand-off views
 ==============
 
 ``make eco1-views`` built the views from the ECO layout and read them back
-against this run. With the SPEF extracted by laypnr, as release 1.2's views
+against this run. With the SPEF extracted by the router, as release 1.2's views
 were, the read-back failed::
 
    mode   corner      setup    signoff     diff       hold    signoff     diff
@@ -186,9 +186,9 @@ were, the read-back failed::
 The views' worst setup path was the port counter's increment into
 ``u_reg_file.port_stalls_q[30]``, whose clock paths agreed with sign-off's
 within 4 ps while its data arrived at 1,191.9 ps against sign-off's 1,170.9
-ps. laypnr's extraction held 492.1 pF of net capacitance at SS, and 7.17 fF on
+ps. The router's extraction held 492.1 pF of net capacitance at SS, and 7.17 fF on
 the increment's net ``eco_net_233``, where sign-off's held 460.8 pF and 6.54
-fF. laypnr extracting the final DEF itself, with sign-off's via resistances
+fF. The router extracting the final DEF itself, with sign-off's via resistances
 and the same rules, gave 492.1 pF again, so the extractor and not the
 database makes the difference. The hand-off SPEF is now extracted by
 OpenROAD from the final DEF (``tools/views.mk``), and the read-back passes::
