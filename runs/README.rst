@@ -41,7 +41,8 @@ Release 1.3's functional ECO: ``eco-01`` records the trials of the patch and
 of its layout script on layout-12's routed database, and ``eco-02`` the ECO
 layout that ``make eco1-layout`` builds, with its whole sign-off run at the
 level ``spray_pa_eco1``. ``spray_pa_eco1_routed.png`` shows its cells by
-unit.
+unit. ``release-03`` is a release run of release 1.3 that was stopped before
+its ECO level had been signed off.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ unit.
      - +3.8 (sign-off, FF)
      - 2.7% of die
      - 0 (router), 0 (sign-off sample), 0 judged on the whole die
-     - 15,415.2 (47.7% utilized)
+     - 47.7% utilized
    * - `layout-07 <layout-07.rst>`_
      - f1b1a00 (release 1.1's RTL)
      - GDS, trial of a 66 ps macro lead request (not kept)
@@ -354,3 +355,15 @@ unit.
      - not recorded
      - 0 (router), 0 (sign-off sample)
      - 15,415.2 (47.7% utilized)
+   * - `release-03 <release-03.rst>`_
+     - b9991c4 (eco-02's sources)
+     - stopped in the ECO level's sign-off; ``spray_pa`` SIGNOFF PASS with
+       ``--release``
+     - as layout-12 and eco-02
+     - 10,970 and 11,036
+     - +7.6 (sign-off, SS func, ``spray_pa``)
+     - 0
+     - +7.7 (sign-off, FF, ``spray_pa``); not reached for the ECO level
+     - as layout-12
+     - 0 judged on ``spray_pa``'s whole die
+     - as layout-12 and eco-02
