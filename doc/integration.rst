@@ -13,30 +13,18 @@ signals are specified in the SPRAY-PA interface specification, and this
 document gives what the chip needs to place, supply, clock, constrain and
 test the block.
 
-This document describes release 1.2. Every figure below is from its layout
-run layout-12 (the flow of commit 7128e62) and that layout's whole sign-off
-run signoff-05, unless its row or sentence names another source. The release
-run release-02 built the same DEF from a clean checkout of commit ee3ec41 and
-signed the block off with ``SIGNOFF PASS spray_pa: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults``, every figure within
-signoff-05's record. The flow's own DRC deck, run over the whole die in 68
-windows side by side, found no marker of a judged rule in either run.
-Release 1.2 keeps release 1.1's RTL, outline, pins, power grid and
-constraints, and its flow changes the clock tree, the hold repair and the
-repairs on the routed database. A figure of release 1.2 that no run record
-holds is marked as not recorded.
-
-Release 1.3, which is built but not yet released, adds the registers
-PORT_STALLS (0x06) and BANK_STALLS (0x07) by a functional ECO on release
-1.2's routed layout. Outline, pins, pin orders, power grid, constraints and
-clock tree stay release 1.2's, and 605 cells are added and 102 removed. Its
-ECO layout signed off at the level ``spray_pa_eco1`` in run eco-02 with
-setup at SS +26.2 ps, hold at FF +8.1 ps, port skew 17.9 ps at FF, IR drop
-2.40%, standard cells 56.50 mW and ``power_mw`` 164.46 mW (est.). It holds
-11,036 flops, with scan chains 0 to 5 at 1,000 flops, chain 6 at 995 and
-chains 7 to 10 at 990. Its hand-off views read back within 0.4 ps of its
-sign-off run (eco-02); they become the views to use once release 1.3 is
-released.
+This document describes release 1.3. Its layout is release 1.2's layout
+(layout-12, the flow of commit 7128e62) with the functional ECO that adds the
+registers PORT_STALLS (0x06) and BANK_STALLS (0x07): 605 cells added and 102
+removed, with outline, pins, pin orders, power grid, constraints and clock
+tree kept. Every figure below is from the ECO layout's whole sign-off run
+eco-02 at the level ``spray_pa_eco1`` and from the release run release-04,
+which built the same DEF from a clean checkout and signed it off with
+``--release``, unless its row or sentence names another source; a figure
+that is the same on layout-12 (signoff-05) names that run where only it
+recorded it. The flow's own DRC deck, run over the whole die in 68 windows
+side by side, found no marker of a judged rule on the ECO's GDS (eco-02,
+release-04). A figure that no run record holds is marked as not recorded.
 
 
 Outline
@@ -56,24 +44,24 @@ the floorplan.
      - Source
    * - Die
      - 641.736 um x 138.240 um, 88,714 um2
-     - signoff-05
+     - eco-02, release-04
    * - Core
      - 639.576 um x 136.080 um, 87,034 um2, 1.08 um inside the die on every
        side
-     - signoff-05
+     - eco-02, release-04
    * - Macros
      - 16 single-port 64x256 and 4 two-port 64x64, fixed
      - layout-12
-   * - Cells after synthesis
-     - 95,771 cells with the macros (95,751 without them), 10,970 registers
-     - layout-12, signoff-05
+   * - Cells after synthesis of release 1.3's RTL
+     - 96,458 cells with the macros, 11,036 registers
+     - eco-02, release-04
    * - Cells placed
-     - 118,243 logic cells, 47.6% utilization with the macros
-     - signoff-05, release-02
+     - 118,746 logic cells, 47.7% utilization with the macros
+     - eco-02, release-04
    * - Threshold voltage
-     - 18.2% of the logic cells SLVT (their share of the area not
+     - 18.3% of the logic cells SLVT (their share of the area not
        recorded), the rest LVT and RVT
-     - signoff-05, release-02
+     - eco-02, release-04
    * - Routing layers
      - signals on M2 to M7, supply mesh on M8 and M9
      - layout-12
@@ -128,7 +116,8 @@ name, edge, layer and position, and the table below summarizes them.
 The pin shapes are 0.024 um x 0.084 um on M5, 0.032 um x 0.070 um on M7 and
 0.084 um x 0.024 um on M4. The flow's pin placement has not changed since
 release 1.0, so the pin order files, which were made from layout-03's DEF,
-hold for layout-12.
+hold for layout-12, and the pin orders written from the ECO's DEF equal them
+(eco-02).
 
 The south pins are the order handed to setup. From west to east they hold
 ``pp_valid``, ``pp_ready`` and ``pp_end_of_draw``, then triangle 0 and then
@@ -175,7 +164,7 @@ centred at y = 5.68 + 10k um and VSS stripes at y = 3.08 + 10k um, for k = 0
 to 13. The chip's grid connects to the M9 stripes, over which sign-off feeds
 the block.
 
-.. list-table:: Supply current at full rate (signoff-05, estimate)
+.. list-table:: Supply current at full rate (eco-02, release-04, estimate)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -184,17 +173,18 @@ the block.
      - Source
    * - Power of the block, ``test=workload`` (1.672 triangles a cycle),
        ``func`` at 888.9 ps, TT, extracted parasitics
-     - 164.57 mW
+     - 164.46 mW
      - sign-off's power check
    * - of which the 20 macros
      - 107.96 mW
-     - 164.57 mW less the cells
-   * - of which the cells (clock 8.58 mW, leakage not recorded)
-     - 56.61 mW
+     - 164.46 mW less the cells
+   * - of which the cells (clock 8.59 mW; sign-off's leakage figure,
+       2.91 mW, was not split between cells and macros)
+     - 56.50 mW
      - sign-off's power check
    * - Current in VDD and out of VSS at 0.7 V
      - 235 mA
-     - 164.57 mW / 0.7 V
+     - 164.46 mW / 0.7 V
    * - Mean current of one M9 pin stripe
      - 7.3 mA
      - 235 mA / 32
@@ -217,7 +207,7 @@ IR drop
 The static drop was computed by sign-off at the power above, with ideal
 supplies on the block's M9 pin stripes. It is the drop inside the block only.
 
-.. list-table:: Static IR drop inside the block (signoff-05, estimate)
+.. list-table:: Static IR drop inside the block (eco-02, release-04, estimate)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -231,14 +221,14 @@ supplies on the block's M9 pin stripes. It is the drop inside the block only.
      - a leaf buffer of the ``core_clk`` tree (``clkbuf_leaf_23_core_clk``),
        (283.9, 122.9) um
    * - VSS
-     - 12.5 mV, 1.78%
+     - 12.4 mV, 1.78%
      - 59%
      - a buffer of the slew repair (``load_slew26262``), (153.3, 136.6) um
 
 The requirements allow 3% static drop per rail. In the chip the drop of the
 chip's grid down to the block's pins adds to the drop inside the block, so
 the 3% is shared between the two levels. The block takes 2.40% on VDD and
-1.78% on VSS at 0.7 V, which leaves 0.60% (4.2 mV) on VDD and 1.22% (8.5 mV)
+1.78% on VSS at 0.7 V, which leaves 0.60% (4.2 mV) on VDD and 1.22% (8.6 mV)
 on VSS to the chip's grid. VDD sets the chip's share. The share that the block
 may take is for the chip team to set, and the block's own limit must then be
 tightened to it.
@@ -276,57 +266,54 @@ other end of each port, which means at the block's clock pin earlier by the
 insertion delay below. A difference between the two is taken from the
 neighbour's budget.
 
-.. list-table:: Insertion delay from the clock pin (signoff-05, extracted, sign-off's clocks check)
+.. list-table:: Insertion delay from the clock pin (eco-02, release-04, extracted, sign-off's clocks check)
    :header-rows: 1
-   :widths: 14 14 20 26 26
+   :widths: 14 14 24 48
 
    * - Clock
      - Corner
      - Mean at port registers
      - Port registers from the mean
-     - All registers
    * - ``core_clk``
      - SS
-     - 296.0 ps
-     - within 15.4 ps (2,871 registers)
-     - not recorded
+     - 297.1 ps
+     - within 14.3 ps (2,872 registers)
    * - ``core_clk``
      - TT
-     - not recorded
-     - within 16.1 ps
-     - not recorded
+     - 229.6 ps
+     - within 15.7 ps
    * - ``core_clk``
      - FF
-     - 193.2 ps
+     - 193.7 ps
      - within 17.9 ps
-     - not recorded
    * - ``reg_clk``
      - SS
-     - not recorded
-     - not recorded
-     - not recorded
+     - 175.4 ps
+     - within 2.6 ps (75 registers)
    * - ``reg_clk``
      - TT
-     - not recorded
-     - not recorded
-     - not recorded
+     - 139.6 ps
+     - within 2.5 ps
    * - ``reg_clk``
      - FF
-     - not recorded
-     - not recorded
-     - not recorded
+     - 120.7 ps
+     - within 2.8 ps
 
-The spread of the ``core_clk`` port registers meets the specification's bar
-of 44.4 ps but not release 1.2's own target of 7.8 ps. At FF the port
-registers behind clock gates arrive early against the others, because the
-gates are regular-threshold cells and the tree is built from super-low
-threshold cells (layout-08, layout-09). The project's own check reads the
-port registers 27.8 ps apart from first to last at FF, and their mean at SS
-at 293.6 ps (signoff-05).
+The insertion at all registers, and its spread, were not recorded. The
+spread of the ``core_clk`` port registers meets the specification's bar
+of 44.4 ps but not release 1.2's own target of 7.8 ps, which release 1.3
+keeps. At FF the port registers behind clock gates arrive early against the
+others, because the gates are regular-threshold cells and the tree is built
+from super-low threshold cells (layout-08, layout-09). The ECO left the
+tree of the port registers as it was. The project's own check reads the
+port registers 27.4 ps apart from first to last at FF, and their mean at SS
+at 294.7 ps (eco-02).
 
 The timing uses 25 ps of setup and 8 ps of hold uncertainty on both clocks
 and 5% on-chip variation on cells and wires (10% on the macros). The worst
-clock slew at the registers is 26.4 ps at TT.
+clock slew at the registers is 35.0 ps at TT, at a PORT_STALLS register
+behind the ECO's leaf buffer (26.4 ps on layout-12, signoff-05); the limit
+is 60 ps.
 
 
 Port budgets
@@ -476,7 +463,7 @@ takes the inverted output of the one before it, so a chain of odd length
 gives its input inverted at its output. The RTL ties ``scan_out`` to 0,
 because the chains are stitched in the layout, so only the netlist shifts.
 
-.. list-table:: Scan chains (layout-12)
+.. list-table:: Scan chains (eco-02, release-04)
    :header-rows: 1
    :widths: 28 24 20 28
 
@@ -484,21 +471,30 @@ because the chains are stitched in the layout, so only the netlist shifts.
      - Clock
      - Flops each
      - Output polarity
-   * - 0 to 10
+   * - 0 to 5
      - ``core_clk``
-     - at most 990, each chain's length not recorded
-     - not recorded
+     - 1,000
+     - as the input
+   * - 6
+     - ``core_clk``
+     - 995
+     - inverted
+   * - 7 to 10
+     - ``core_clk``
+     - 990
+     - as the input
    * - 11
      - ``reg_clk``
-     - not recorded
-     - not recorded
+     - 81
+     - inverted
 
-The chains hold all 10,970 flops, and the longest holds 990 (signoff-05).
-The flow stitches the chains again in the order of the clock tree, so a
-chain's length, and with it its output polarity, must be read from the
-hand-off netlist. No chain ends on the first stage of a synchronizer. A
-shift simulation of the final netlist through every chain (2,012 cycles,
-13,174 bits compared) passed in signoff-05 and release-02.
+The chains hold all 11,036 flops. The lengths are those of the chain order
+that the layout and the ECO write beside the final netlist, and the
+polarity follows from the length. The ECO stitched its 66 new flops into the
+nearest chain and passed runs of flops on to the next chains, so no chain
+holds more than 1,000 (eco-02). No chain ends on the first stage of a
+synchronizer. A shift simulation of the final netlist through every chain
+(2,032 cycles, 13,348 bits compared) passed in eco-02 and release-04.
 
 Memory BIST
 -----------
@@ -512,22 +508,22 @@ and the outcome of a refused start are given in the SPRAY-PA interface
 specification, section Registers. A run takes 1,304 ``core_clk`` cycles, and
 the slot table clear after it 64 more, during which every functional port is
 held not ready. The testbench run ``test=bist`` measured 1,344 cycles from the
-start request on the register port to the read that shows done (signoff-05).
+start request on the register port to the read that shows done (eco-02,
+release-04).
 
 
 Views
 =====
 
-``make views`` builds the hand-off views from the routed database of the
-layout run. Each view is read back in a fresh timing session, and the
-figures of that check are entered in the table below for the run named
-there. ``make signoff`` built the views of layout-12 in signoff-05 and
-release-02, each in its own folder of the build (``gds``, ``lef``,
-``liberty``, ``verilog``, ``spef`` and ``sdc``). The records views-01 and
-views-02 give how the views are made and checked. The sizes of layout-12's
-files were not recorded.
+``make eco1-views`` builds the hand-off views from the ECO's routed
+database, and each is read back in a fresh timing session against the ECO
+level's sign-off run. ``make signoff`` built them in eco-02 and release-04,
+each in its own folder of the build (``gds``, ``lef``, ``liberty``,
+``verilog``, ``spef`` and ``sdc``). The records views-01 and views-02 give
+how the views are made and checked, and eco-02 why the SPEF is now
+extracted by OpenROAD. The sizes of the files were not recorded.
 
-.. list-table:: Hand-off views (layout-12)
+.. list-table:: Hand-off views (ECO layout)
    :header-rows: 1
    :widths: 14 24 18 18 26
 
@@ -547,7 +543,8 @@ files were not recorded.
      - chip floorplan and routing
      - ``spray_pa.lef``
    * - Liberty
-     - timing of the ports in ``func``
+     - timing of the ports in ``func``, each corner written in a session of
+       its own and without the ports' driving cells
      - SS and FF
      - chip timing
      - ``spray_pa_SS.lib``, ``spray_pa_FF.lib``
@@ -557,7 +554,8 @@ files were not recorded.
      - chip LVS, simulation and timing
      - ``spray_pa_physical.v``, ``spray_pa.v``
    * - SPEF
-     - extracted parasitics
+     - extracted parasitics, one extraction (the kit's rules hold one
+       model), copied to three names
      - SS, TT and FF
      - chip timing
      - ``spray_pa_SS.spef`` and two more
@@ -567,49 +565,46 @@ files were not recorded.
      - chip timing, budgets
      - ``spray_pa_func_SS.sdc`` and five more
 
-.. list-table:: Read-back of the views against sign-off, worst slack (ps)
+.. list-table:: Read-back of the views against sign-off, worst slack (ps, eco-02)
    :header-rows: 1
-   :widths: 22 16 16 16 16 14
+   :widths: 22 20 20 20 18
 
    * - Mode
      - Setup SS
      - Sign-off
      - Hold FF
      - Sign-off
-     - Run
    * - ``func``
-     - not recorded
-     - +7.6
-     - not recorded
-     - +7.7
-     - signoff-05, release-02
+     - +26.1
+     - +26.2
+     - +8.1
+     - +8.1
    * - ``mbist``
-     - not recorded
-     - +7.6
-     - not recorded
-     - +7.7
-     - signoff-05, release-02
+     - +26.1
+     - +26.2
+     - +8.1
+     - +8.1
    * - ``shift``
-     - not recorded
-     - +185.6
-     - not recorded
-     - +7.7
-     - signoff-05, release-02
+     - +133.5
+     - +133.7
+     - +8.1
+     - +8.1
 
 Each SDC was read in a session of its own on the hand-off netlist and SPEF.
 The check fails on an unconstrained endpoint or a constraint fault, and in
-signoff-05 and release-02 every one of the six sessions passed within the
-check's tolerance of 15 ps of sign-off's figure. The read-back's own slack
-figures of layout-12 were not recorded.
+eco-02 and release-04 every one of the six sessions passed within 0.4 ps of
+sign-off's figure (the check's tolerance is 15 ps).
 
 The read-back and the Liberty models time each arc of a cell alone, as
 sign-off does. Where two inputs of a cell carry one net, the router's timer
 would otherwise let them switch together, which on layout-03 read the
 register bridge's crossing path in ``shift`` 17 ps later (views-01 missed by
-22.1 ps there, and views-02 gives the cause). The hand-off SPEF comes from
-the router's extraction, and sign-off extracts with its own. On layout-03 the
-two differed by some 5 ps on that path (views-02). The Liberty models, the LEF abstract and the GDS
-were not read back into a parent design.
+22.1 ps there, and views-02 gives the cause). The hand-off SPEF is extracted
+by OpenROAD from the final DEF with the kit's rules, as sign-off's own
+extraction is. The router's extraction of the same DEF held 6.8% more net
+capacitance and read the worst setup path 24 ps later (eco-02). The Liberty
+models, the LEF abstract and the GDS were not read back into a parent
+design.
 
 
 What was not checked
@@ -627,7 +622,7 @@ used at every corner with a 10% derate.
 - DRC beyond the flow's deck, which is the only one for ASAP7.
 - The flow's own DRC deck in its deep mode over the whole die as one piece.
   The whole die was checked flat in 68 windows, each with a 2 um border
-  (signoff-05, release-02): no judged marker, 336,958 markers of stock
+  (eco-02, release-04): no judged marker, 339,361 markers of stock
   rules. A rule that reaches farther than 2 um sees only its window and
   border there.
 - LVS, for which ASAP7 has no deck. Sign-off traced the metal to the pins.
@@ -639,7 +634,8 @@ used at every corner with a 10% derate.
 - The resets at a ``reg_clk`` period other than 5 ns.
 - The Liberty models, the LEF abstract and the GDS in a parent design.
 
-The project's own checks on layout-12 (signoff-05) give an SRAM clock lead
-of 47.6 to 74.0 ps at SS, with none of the 24 clock pins outside 40 to 80 ps,
-and an SRAM margin of 55.0 ps worst, in hold at FF on the write address of
-``u_count_unit.u_table0``, with none of the 648 pin groups under 45 ps.
+The project's own checks on the ECO layout (eco-02, release-04) give an SRAM
+clock lead of 48.7 to 75.5 ps at SS, with none of the 24 clock pins outside
+40 to 80 ps, and an SRAM margin of 55.0 ps worst, in hold at FF on the write
+address of ``u_count_unit.u_table0``, with none of the 648 pin groups under
+45 ps.

@@ -30,9 +30,10 @@ drop are estimates.
      - release-02 (release run) on layout-12, the layout of signoff-05
      - ``git checkout ee3ec41 && make signoff SIGNOFF_FLAGS=--release``
    * - 1.3
-     - not released yet
-     - not released yet
-     - not released yet
+     - "Release 1.3" (release run from 6ef7f09)
+     - release-04 (release run) on layout-12 and its ECO, the layout of
+       eco-02
+     - ``git checkout 6ef7f09 && make signoff SIGNOFF_FLAGS=--release``
 
 
 Release 1.0
@@ -306,7 +307,7 @@ each such match proved by the SMT solver (eco-01). The ECO has a sign-off
 level of its own, ``spray_pa_eco1``, whose limits are those of ``spray_pa``
 and whose ``[frozen]`` table starts at release 1.2's layout.
 
-.. list-table:: Release 1.3's ECO layout (eco-02) against release 1.2 (release-02)
+.. list-table:: Release 1.3's ECO layout (eco-02, release-04) against release 1.2 (release-02)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -315,7 +316,9 @@ and whose ``[frozen]`` table starts at release 1.2's layout.
      - Release 1.3 ECO
    * - Verdict
      - ``SIGNOFF PASS spray_pa``, 29 passed
-     - ``SIGNOFF PASS spray_pa_eco1``, 29 passed (recorded run)
+     - ``SIGNOFF PASS spray_pa_eco1``, 29 passed in the recorded run
+       eco-02, and 30 in the release run release-04, where ``record``
+       applies
    * - Cells added, removed
      -
      - 605 (goal at most 1,000), 102
@@ -337,9 +340,22 @@ and whose ``[frozen]`` table starts at release 1.2's layout.
    * - Own checks
      - 9 pass
      - 9 pass on the ECO layout
+   * - Judged markers of the whole-die deck
+     - 0 (336,958 of stock rules)
+     - 0 (339,361 of stock rules)
    * - Views read back
      - within 0.015 ns
      - within 0.4 ps, with the hand-off SPEF now extracted by OpenROAD
 
-The release run of release 1.3 has not been made. Port skew stands in
-``signoff/pending``.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+6ef7f09 (release-04) rebuilt release 1.2's layout with its DEF (md5
+d5cc14eb) and the ECO with eco-02's DEF (md5 29a965d9), and gave::
+
+   SIGNOFF PASS spray_pa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spray_pa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the same run the flow's rule deck found no judged marker on either
+layout's whole die, the nine own checks passed on both layouts, and the
+views built from the ECO layout read back within 0.4 ps of sign-off. The
+commit "Release 1.3" records the run and changes nothing that the build
+reads. Port skew stands in ``signoff/pending``, as in release 1.2.

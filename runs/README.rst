@@ -42,7 +42,8 @@ of its layout script on layout-12's routed database, and ``eco-02`` the ECO
 layout that ``make eco1-layout`` builds, with its whole sign-off run at the
 level ``spray_pa_eco1``. ``spray_pa_eco1_routed.png`` shows its cells by
 unit. ``release-03`` is a release run of release 1.3 that was stopped before
-its ECO level had been signed off.
+its ECO level had been signed off, and ``release-04`` release 1.3's release
+run, from a clean checkout, over both levels.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +368,15 @@ its ECO level had been signed off.
      - as layout-12
      - 0 judged on ``spray_pa``'s whole die
      - as layout-12 and eco-02
+   * - `release-04 <release-04.rst>`_
+     - 6ef7f09 (eco-02's sources with the views' new extraction)
+     - GDS of both levels, release run SIGNOFF PASS on ``spray_pa`` and
+       ``spray_pa_eco1``
+     - 118,243 and 118,746 logic cells
+     - 10,970 and 11,036
+     - +7.6 and +26.2 (sign-off, SS func)
+     - 0
+     - +7.7 and +8.1 (sign-off, FF)
+     - as layout-12
+     - 0 (router), 0 (sign-off sample), 0 judged on both whole dies
+     - 47.6% and 47.7% utilized
