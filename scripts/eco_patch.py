@@ -328,6 +328,27 @@ class Netlist:
         self.driver, self.loads = driver, loads
 
 
+def match_register_names(new, layout, functions):
+    """Registers whose cell suffix alone differs, such as an enable flop that
+    became a plain one, take the layout's name."""
+    def base(name):
+        return re.sub(r"\$_\w+_$", "", name)
+
+    in_layout = {base(name): name for name, cell in layout.cells.items() if sequential(cell, functions)}
+    renames = {name: in_layout[base(name)] for name, cell in new.cells.items()
+               if sequential(cell, functions) and name not in layout.cells
+               and base(name) in in_layout and in_layout[base(name)] not in new.cells}
+    for old, name in renames.items():
+        new.cells[name] = new.cells.pop(old)
+        new.pins[name] = new.pins.pop(old)
+    for net, (name, pin) in list(new.driver.items()):
+        if name in renames:
+            new.driver[net] = (renames[name], pin)
+    for net, loads in new.loads.items():
+        new.loads[net] = [(renames.get(name, name), pin) for name, pin in loads]
+    return sorted(renames.items())
+
+
 def sequential(cell, functions):
     return cell.startswith(SEQUENTIAL) or cell not in functions
 
@@ -399,6 +420,9 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--top", default="spray_pa")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--export", action="append", default=[], metavar="INSTANCE/PIN",
+                        help="an input of the new netlist whose net the layout must carry, for cells that the "
+                             "layout's script inserts itself; the instance is a regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -410,6 +434,8 @@ def main():
     new.finish()
     layout = Netlist(read_modules(args.layout), args.top, pins)
     layout.finish()
+    for name in match_register_names(new, layout, functions):
+        print("eco_patch: register %s takes the layout's name %s" % name)
 
     # an input port is read through its buffer in the layout
     def port_in_layout(port):
@@ -498,12 +524,48 @@ def main():
             if pin not in old_pins or net in tainted or new_values.get(net) != layout_values.get(old_pins[pin]):
                 changed.append((name, pin))
 
+    # a rare condition, such as a new address decode that also needs a
+    # request, can stay hidden in every random word; an input whose cone
+    # reads a net that is 0 or 1 in all but a few words, without a tie
+    # behind it, is proved instead
+    rare = []
+    for net, value in new_values.items():
+        driver = new.driver.get(net)
+        if driver is None or sequential(new.cells[driver[0]], functions):
+            continue
+        tie = not any(pins.get(new.cells[driver[0]], {}).get(pin) == "INPUT" for pin in new.pins[driver[0]])
+        if min(bin(value).count("1"), bin(value ^ MASK).count("1")) < WIDTH // 128 and not tie:
+            rare.append(net)
+    suspects = set()
+    work = list(rare)
+    reached = set(work)
+    while work:
+        net = work.pop()
+        for name, pin in new.loads.get(net, []):
+            cell = new.cells.get(name)
+            if cell is None:
+                continue
+            if sequential(cell, functions):
+                if name in layout.cells and (name, pin) not in changed and pin in data_pins(new, name):
+                    suspects.add((name, pin))
+                continue
+            for output_pin, output in new.pins[name].items():
+                if pins.get(cell, {}).get(output_pin) == "OUTPUT" and output not in reached:
+                    reached.add(output)
+                    work.append(output)
+    suspects = sorted(pair for pair in suspects if pair[1] in data_pins(layout, pair[0]))
+    pairs = [(new.pins[name][pin], layout.pins[name][pin]) for name, pin in suspects]
+    differ = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key)
+    print("eco_patch: %d nets nearly constant in the random words, %d register inputs behind them proved, %d differ"
+          % (len(rare), len(pairs), len(differ)))
+    changed.extend(pair for pair, nets in zip(suspects, pairs) if nets in differ)
+
     # cone of the new and changed register inputs down to existing functions;
     # each match is proved, and one that fails gives way to the next net of
     # that function or to a copy
     rejected = set()
     for attempt in range(8):
-        copied, nets, connections, registers = build_patch(
+        copied, nets, connections, registers, exported = build_patch(
             args, new, pins, functions, new_values, tainted, by_value, added, changed, rejected)
         pairs = [(net, target) for net, (kind, target) in nets.items() if kind == "layout"]
         failed = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key)
@@ -519,7 +581,7 @@ def main():
 
     # report
     kinds = Counter(kind for kind, _ in nets.values())
-    write_patch(args.out, added, new, copied, connections, registers, changed)
+    write_patch(args.out, added, new, copied, connections, registers, changed, exported)
     print("eco_patch: %d new registers and clock gates, %d changed register inputs, %d gates copied, "
           "%d nets taken from the layout, %d new nets" % (len(added), len(changed), len(copied),
                                                            kinds["layout"], kinds["new"]))
@@ -581,7 +643,16 @@ def build_patch(args, new, pins, functions, new_values, tainted, by_value, added
                 registers.append((name, pin, layout_net(net)))
     for name, pin in changed:
         registers.append((name, pin, layout_net(new.pins[name][pin])))
-    return copied, nets, connections, registers
+
+    exported = []
+    for request in args.export:
+        pattern, pin = request.rsplit("/", 1)
+        found = [name for name in sorted(new.cells) if re.fullmatch(pattern, name) and pin in new.pins[name]]
+        if not found:
+            raise SystemExit("eco_patch: no instance of the new netlist matches %s" % request)
+        for name in found:
+            exported.append((name, pin, layout_net(new.pins[name][pin])))
+    return copied, nets, connections, registers, exported
 
 
 def layout_net_of_output(source, nets, args, new):
@@ -592,7 +663,7 @@ def layout_net_of_output(source, nets, args, new):
     return nets[net][1]
 
 
-def write_patch(path, added, new, copied, connections, registers, changed):
+def write_patch(path, added, new, copied, connections, registers, changed, exported):
     def tcl(value):
         return "{%s}" % value
 
@@ -615,6 +686,10 @@ def write_patch(path, added, new, copied, connections, registers, changed):
         out.write("set eco_changed {\n")
         for name, pin in changed:
             out.write("  {%s %s}\n" % (tcl(name), pin))
+        out.write("}\n")
+        out.write("set eco_exported {\n")
+        for name, pin, (kind, net) in exported:
+            out.write("  {%s %s %s %s}\n" % (tcl(name), pin, kind, tcl(net)))
         out.write("}\n")
 
 
