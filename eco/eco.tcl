@@ -10,7 +10,11 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
+# each change names its cells and nets with a prefix of its own
 set prefix eco_
+if {[info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne ""} {
+  set prefix $::env(ECO_PREFIX)
+}
 
 # every cell of the routed layout keeps its place
 set start_cells {}
@@ -137,6 +141,14 @@ utl::info FLW 81 "[llength $added] cells added, [llength $removed] cells of the 
 set removed_file [open $::env(REPORTS_DIR)/6_0_eco_removed.txt w]
 puts $removed_file [join [lsort -dictionary $removed] \n]
 close $removed_file
+
+# cells that the change inserts from lists of its own, which place
+# themselves and stay as they are through the repair
+set inserted {}
+set inserted_nets {}
+if {[info exists ::env(ECO_INSERT)] && $::env(ECO_INSERT) ne ""} {
+  source $::env(ECO_INSERT)
+}
 
 # first places
 # each new cell starts at the mean place of the start cells that it reads or
@@ -478,71 +490,73 @@ foreach name $new_flops {
   set previous $output
 }
 
-set first [$block findInst [lindex $new_flops 0]]
-set home ""
-set home_distance 0
-foreach chain $core_chains {
-  set names [dict get $chains $chain]
-  set index [::eco_nearest $names $first]
-  set distance [::eco_distance $first [$block findInst [lindex $names $index]]]
-  if {$home eq "" || $distance < $home_distance} {
-    set home $chain
-    set home_distance $distance
-    set home_index $index
+if {[llength $new_flops]} {
+  set first [$block findInst [lindex $new_flops 0]]
+  set home ""
+  set home_distance 0
+  foreach chain $core_chains {
+    set names [dict get $chains $chain]
+    set index [::eco_nearest $names $first]
+    set distance [::eco_distance $first [$block findInst [lindex $names $index]]]
+    if {$home eq "" || $distance < $home_distance} {
+      set home $chain
+      set home_distance $distance
+      set home_index $index
+    }
   }
-}
-::eco_insert $home $home_index $new_flops $previous
-utl::info FLW 85 "chain $home takes [llength $new_flops] new flops after [lindex [dict get $chains $home] $home_index]"
+  ::eco_insert $home $home_index $new_flops $previous
+  utl::info FLW 85 "chain $home takes [llength $new_flops] new flops after [lindex [dict get $chains $home] $home_index]"
 
-set excess [expr {[llength [dict get $chains $home]] - $max_length}]
-set position [lsearch $core_chains $home]
-set west [expr {min($excess / 2, $position * 10)}]
-set shares [list -1 $west 1 [expr {$excess - $west}]]
-foreach {step share} $shares {
-  set from $position
-  while {$share > 0} {
-    set to [expr {$from + $step}]
-    if {$to < 0 || $to >= [llength $core_chains]} {
-      utl::error FLW 84 "no chain left to take $share flops"
-    }
-    set source [lindex $core_chains $from]
-    set target [lindex $core_chains $to]
-    set target_names [dict get $chains $target]
-    set x 0
-    foreach name $target_names {
-      set x [expr {$x + [lindex [[$block findInst $name] getLocation] 0]}]
-    }
-    set x [expr {$x / [llength $target_names]}]
-
-    # the run of the source chain nearest to the target band, new flops aside
-    set names [dict get $chains $source]
-    set best -1
-    set best_distance 0
-    for {set index 0} {$index < [llength $names] - $share - 1} {incr index} {
-      set inst [$block findInst [lindex $names $index]]
-      if {[lsearch -exact $new_flops [lindex $names $index]] >= 0} continue
-      set distance [expr {abs([lindex [$inst getLocation] 0] - $x)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+  set excess [expr {[llength [dict get $chains $home]] - $max_length}]
+  set position [lsearch $core_chains $home]
+  set west [expr {min($excess / 2, $position * 10)}]
+  set shares [list -1 $west 1 [expr {$excess - $west}]]
+  foreach {step share} $shares {
+    set from $position
+    while {$share > 0} {
+      set to [expr {$from + $step}]
+      if {$to < 0 || $to >= [llength $core_chains]} {
+        utl::error FLW 84 "no chain left to take $share flops"
       }
+      set source [lindex $core_chains $from]
+      set target [lindex $core_chains $to]
+      set target_names [dict get $chains $target]
+      set x 0
+      foreach name $target_names {
+        set x [expr {$x + [lindex [[$block findInst $name] getLocation] 0]}]
+      }
+      set x [expr {$x / [llength $target_names]}]
+
+      # the run of the source chain nearest to the target band, new flops aside
+      set names [dict get $chains $source]
+      set best -1
+      set best_distance 0
+      for {set index 0} {$index < [llength $names] - $share - 1} {incr index} {
+        set inst [$block findInst [lindex $names $index]]
+        if {[lsearch -exact $new_flops [lindex $names $index]] >= 0} continue
+        set distance [expr {abs([lindex [$inst getLocation] 0] - $x)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set first_index [expr {max(0, $best - $share / 2)}]
+      set run [lrange $names $first_index [expr {$first_index + $share - 1}]]
+      if {[llength [lmap name $run {expr {[lsearch -exact $new_flops $name] >= 0 ? $name : [continue]}}]]} {
+        utl::error FLW 84 "a run of chain $source to move holds new flops"
+      }
+      set tail [::eco_cut $source $first_index $share]
+      set index [::eco_nearest [dict get $chains $target] [$block findInst [lindex $run 0]]]
+      ::eco_insert $target $index $run $tail
+      utl::info FLW 85 "chain $source gives $share flops from [lindex $run 0] to chain $target"
+      set share [expr {[llength [dict get $chains $target]] - $max_length}]
+      set from $to
     }
-    set first_index [expr {max(0, $best - $share / 2)}]
-    set run [lrange $names $first_index [expr {$first_index + $share - 1}]]
-    if {[llength [lmap name $run {expr {[lsearch -exact $new_flops $name] >= 0 ? $name : [continue]}}]]} {
-      utl::error FLW 84 "a run of chain $source to move holds new flops"
-    }
-    set tail [::eco_cut $source $first_index $share]
-    set index [::eco_nearest [dict get $chains $target] [$block findInst [lindex $run 0]]]
-    ::eco_insert $target $index $run $tail
-    utl::info FLW 85 "chain $source gives $share flops from [lindex $run 0] to chain $target"
-    set share [expr {[llength [dict get $chains $target]] - $max_length}]
-    set from $to
   }
-}
-foreach chain $core_chains {
-  if {[llength [dict get $chains $chain]] > $max_length} {
-    utl::error FLW 84 "chain $chain has [llength [dict get $chains $chain]] flops"
+  foreach chain $core_chains {
+    if {[llength [dict get $chains $chain]] > $max_length} {
+      utl::error FLW 84 "chain $chain has [llength [dict get $chains $chain]] flops"
+    }
   }
 }
 utl::info FLW 85 "chain lengths [lmap chain [lsort -integer [dict keys $chains]] {llength [dict get $chains $chain]}]"
@@ -590,7 +604,10 @@ foreach inst [$block getInsts] {
     lappend keep_cells [$inst getName]
   }
 }
-set keep_nets {}
+foreach inst $inserted {
+  lappend keep_cells [$inst getName]
+}
+set keep_nets [lmap net $inserted_nets {$net getName}]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {![dict exists $patched_nets [$net getName]] && ![string match ${prefix}* [$net getName]]} {
