@@ -10,6 +10,8 @@ CHAINS = 12
 CHAIN_LIMIT = 1000
 CHAIN_CLOCKS = ["core_clk"] * 11 + ["reg_clk"]
 RESET_PINS = ("core_rst_n", "reg_rst_n")
+# a spare flop has its clock tied off and belongs to no chain until a metal change uses it
+SPARE = re.compile(r"step1_spare_")
 
 
 def follow(netlist, net, parity):
@@ -162,6 +164,8 @@ def check(netlist):
     cache = {}
 
     scan = [name for name, (cell, pins) in netlist.instances.items() if design.scan_flop(cell)]
+    spare = [name for name in scan if SPARE.match(name)]
+    scan = [name for name in scan if not SPARE.match(name)]
     other = [name for name, (cell, pins) in netlist.instances.items() if design.sequential(cell) and not design.scan_flop(cell)]
     off_chain = [name for name in scan if name not in owner]
     if off_chain:
@@ -198,6 +202,7 @@ def check(netlist):
         problems.append("%d scan flops take their scan enable from elsewhere than scan_en" % enables)
 
     result["scan"] = len(scan)
+    result["spare"] = len(spare)
     result["stages"] = stages
     return result
 
@@ -241,10 +246,12 @@ def main():
     lengths = [len(chain["flops"]) for chain in chains]
     complete = sum(chain["complete"] for chain in chains)
     problems = result["problems"]
-    print("scan_chains %d chains, longest %d, %d of %d scan flops%s"
-          % (complete, max(lengths), sum(lengths), result["scan"], ", %d problems" % len(problems) if problems else ""))
+    print("scan_chains %d chains, longest %d, %d of %d scan flops%s%s"
+          % (complete, max(lengths), sum(lengths), result["scan"], ", %d spare flops left out" % result["spare"] if result["spare"] else "",
+             ", %d problems" % len(problems) if problems else ""))
     print("lengths: %s" % " ".join(str(length) for length in lengths))
     print("synchronizer first stages: %d" % len(result["stages"]))
+    print("spare flops left out by name (%s): %d" % (SPARE.pattern, result["spare"]))
     print("chain list: %s" % ("compared with %s" % arguments.order if arguments.order else "none given"))
     for problem in problems[:40]:
         print("FAIL %s" % problem)

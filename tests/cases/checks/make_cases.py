@@ -10,7 +10,7 @@ CORE_SYNC = (0, 0)
 REG_SYNC = (11, 1)
 
 
-def netlist(fault=None, order=None):
+def netlist(fault=None, order=None, spares=0, components=None):
     lines = []
     body = []
     cell = {"R": "_ASAP7_75t_R", "L": "_ASAP7_75t_L", "SL": "_ASAP7_75t_SL"}
@@ -19,6 +19,8 @@ def netlist(fault=None, order=None):
     def place(master, name, pins, threshold="R"):
         connections = ", ".join(".%s(%s)" % (pin, net) for pin, net in pins)
         body.append(" %s%s %s (%s);" % (master, cell[threshold], name, connections))
+        if components is not None:
+            components.append((name.strip().lstrip("\\"), master + cell[threshold]))
 
     # clocks, scan enable and ties
     place("BUFx4", "clock_core_buffer", [("Y", "core_clock_0"), ("A", "core_clk")])
@@ -76,6 +78,12 @@ def netlist(fault=None, order=None):
             body.append("  assign scan_out[%d] = %s;" % (chain, previous))
     place("INVx1", "sync_source", [("Y", "q_0_inverted"), ("A", "q_0")])
 
+    if fault == "off_chain":
+        place("NAND2xp33", "\\u_reg_bridge.status_idle_logic ", [("Y", "idle_data"), ("A", "idle_q"), ("B", "rp_req")])
+        place("SDFHx1", "\\u_reg_bridge.status_idle_q$_DFF_P_ ", [("QN", "idle_q"), ("D", "idle_data"), ("SE", "scan_enable_0"), ("SI", "tie_net"), ("CLK", "core_clock_0")])
+    for index in range(spares):
+        spare(place, "step1_spare_%02d" % index)
+
     ports = ["core_clk", "core_rst_n", "reg_clk", "reg_rst_n", "rp_req", "scan_en", "test_mode", "scan_in", "scan_out"]
     lines.append("// %s" % NOTE)
     lines.append("module spray_pa (%s);" % ", ".join(ports))
@@ -86,6 +94,28 @@ def netlist(fault=None, order=None):
     lines += body
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
+
+
+def spare(place, prefix):
+    # inputs on the module's own ties and outputs open, written the three ways a netlist can hold them
+    low = prefix + "_low"
+    high = prefix + "_high"
+    place("TIELOx1", prefix + "_tie_low", [("L", low)])
+    place("TIEHIx1", prefix + "_tie_high", [("H", high)])
+    place("INVx1", prefix + "_inverter_1", [("A", low)])
+    place("INVx2", prefix + "_inverter_2", [("A", high)])
+    place("BUFx2", prefix + "_buffer_2", [("A", low)])
+    place("BUFx4", prefix + "_buffer_4", [("A", low)])
+    place("NAND2xp33", prefix + "_nand", [("A", low), ("B", low)])
+    place("NOR2xp33", prefix + "_nor", [("A", high), ("B", high)])
+    place("AO21x1", prefix + "_and_or", [("A1", low), ("A2", low), ("B", low)])
+    place("OA21x2", prefix + "_or_and", [("A1", low), ("A2", low), ("B", low)])
+    place("AOI22xp33", prefix + "_aoi", [("A1", low), ("A2", low), ("B1", low), ("B2", low)])
+    place("OAI22xp33", prefix + "_oai", [("A1", high), ("A2", high), ("B1", high), ("B2", high)])
+    place("XOR2xp5", prefix + "_xor", [("Y", prefix + "_xor_out"), ("A", low), ("B", low)])
+    place("AO22x1", prefix + "_mux", [("Y", ""), ("A1", low), ("A2", low), ("B1", low), ("B2", low)])
+    place("SDFHx1", prefix + "_flop", [("QN", prefix + "_flop_out"), ("D", low), ("SE", low), ("SI", low), ("CLK", low)])
+    place("ICGx1", prefix + "_gate", [("GCLK", ""), ("ENA", low), ("SE", low), ("CLK", low)])
 
 
 def placed_def(rows, components):
@@ -154,6 +184,11 @@ def main():
         "good.def": placed_def(CORE_ROWS, LOGIC[:4] + PHYSICAL + MACRO),
         "narrow_core.def": placed_def(NARROW_ROWS, LOGIC[:1] + MACRO),
     }
+    # three spare modules of 16 cells, and the same with one functional flop off its chain
+    spare_components = []
+    cases["spare.v"] = netlist(spares=3, components=spare_components)
+    cases["spare.def"] = placed_def(CORE_ROWS, spare_components + PHYSICAL + MACRO)
+    cases["spare_off_chain.v"] = netlist("off_chain", spares=3)
     # hold buffers on scan inputs: 40 pass the budget of 500, 501 break it
     cases["holds_few.v"], cases["holds_few.def"] = padded(40)
     cases["holds_scan.v"], cases["holds_scan.def"] = padded(501)
