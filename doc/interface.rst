@@ -373,7 +373,7 @@ Clocks, resets and test pins
 Registers
 =========
 
-The block has eleven 32-bit registers in the ``core_clk`` domain, reached
+The block has twelve 32-bit registers in the ``core_clk`` domain, reached
 through the register port. ``rp_addr`` is decoded in all eight bits, so no
 register has an alias. An address that names no register reads 0 and ignores
 writes, a bit that a register does not define reads 0, and a write to a
@@ -445,7 +445,12 @@ included. This section is the BIST register map of the hand-off.
      - ro
      - 0x0000_0000
      - fail flag of each of the 20 macros
-   * - 0x0B to 0xFF
+   * - 0x0B
+     - ID
+     - ro
+     - 0x5350_0101
+     - part number, base-layer revision and metal revision
+   * - 0x0C to 0xFF
      - none
      -
      - 0x0000_0000
@@ -499,10 +504,10 @@ a reset of the register side alone changes none of them. STATUS reads
      - idle
      - ro
      - 0
-     - no slot is allocated, the reference ingress, reference queue, walker
-       and write buffer are empty, no pair is between the walker and the
-       output register, the output register is empty and the count unit has
-       no change pending
+     - no BIST run is in progress (STATUS[1] low), no slot is allocated, the
+       reference ingress, reference queue, walker and write buffer are
+       empty, no pair is between the walker and the output register, the
+       output register is empty and the count unit has no change pending
    * - ERROR
      - 0
      - vw unallocated
@@ -630,6 +635,24 @@ a reset of the register side alone changes none of them. STATUS reads
      - ro
      - 0
      - one bit for each two-port 64x64 macro, both ports
+   * - ID
+     - 31:16
+     - part number
+     - ro
+     - 0x5350
+     - the block's part number
+   * - ID
+     - 15:8
+     - base-layer revision
+     - ro
+     - 0x01
+     - counts the layouts that changed cells, from the spare level on
+   * - ID
+     - 7:0
+     - metal revision
+     - ro
+     - 0x01
+     - counts the metal-only changes on one base layer
 
 The errors and their effect on the traffic are described in the SPRAY-PA
 specification, section Protocol errors. The outcome of a register access
@@ -681,6 +704,24 @@ counter at edge t + 1, since ``pp_ready`` arrives late in the cycle. A read
 therefore shows the stalls sampled up to two edges before its core-side
 strobe. A write loads the written value, the count wraps at 2^32, and only
 the core reset clears the counters.
+
+ID and the idle bit by release
+------------------------------
+
+ID and the BIST term of STATUS[2] exist from release 1.4 on. Release 1.3
+reads 0 at 0x0B, and its STATUS[2] is the block's idle alone, so it reads 1
+during a BIST run that started from an idle block. The spare level, the base
+layer of release 1.4 before its metal change, reads ID as 0x5350_0100 and
+STATUS[2] as release 1.3 does. Release 1.4 reads ID as 0x5350_0101, and
+STATUS[2] reads 0 in every cycle in which STATUS[1] reads 1. Software that
+waits for idle before it sends a draw therefore also waits out a BIST run.
+
+The BIST start condition and the quiet phase of a run check the block's own
+idle, without the BIST term, so a start is taken or refused as in release
+1.3. ID ignores writes, and a write to it returns its value like any other
+access. The metal revision is set in metal alone: each of its bits comes from
+a gate in the register bridge that reads a tie-high or a tie-low cell, as the
+SPRAY-PA integration notes, section Spare cells and metal changes, describe.
 
 BIST_FAIL bits
 --------------

@@ -1101,8 +1101,12 @@ Registers
 The registers are 32 bits wide, addressed by ``rp_addr`` and held in the
 ``core_clk`` domain. They carry the conventions (reuse window and provoking
 vertex), the status and sticky errors, the occupancy counters, the triangle
-counter, the two stall counters (from release 1.3 on) and the BIST control,
-status and per-macro results. Every address,
+counter, the two stall counters (from release 1.3 on), the BIST control,
+status and per-macro results, and the ID register with the part number and
+the layout's revisions (from release 1.4 on). From release 1.4 on, the idle
+bit that software reads (STATUS[2]) is also low while a BIST run is in
+progress, while the block's own idle, which the BIST start and the quiet
+cycles of a run check, is unchanged. Every address,
 field, reset value and access is given in the SPRAY-PA interface
 specification, section Registers, which is the BIST register map of the
 hand-off.
@@ -1125,6 +1129,8 @@ writes per row and background, 640 of each in a run.
 
 A run is started by a register write of 1 to BIST_CONTROL[0], and only when
 the block is idle, the slot table is clear and no run is in progress. The
+idle here is the block's own, without the BIST term that STATUS[2] has from
+release 1.4 on. The
 start procedure and the outcome of a refused start are given in the SPRAY-PA
 interface specification, section Registers.
 
