@@ -139,7 +139,7 @@ $(ECO2_FINAL)/spray_pa.def: $(ECO2)/layout.sha256
 	mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL)
 	cp $(SPARE_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_eco_start.odb
 	cp $(SPARE_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_0_eco_start.sdc
-	ECO_CHANGES=$(CURDIR)/eco/eco2/changes.tcl ECO_PREFIX=$(ECO2_PREFIX) ECO_LAYERS=$(ECO2_LAYERS) \
+	ECO_CHANGES=$(CURDIR)/eco/eco2/changes.tcl ECO_PREFIX=$(ECO2_PREFIX) \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
 	  || { tail -20 $(ECO2_LOGS)/6_0_eco.log; exit 1; }
 	grep -E "FLW-00(9[0-9])" $(ECO2_LOGS)/6_0_eco.log
