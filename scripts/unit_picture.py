@@ -31,6 +31,7 @@ GROUPS = [
     ("registers", "register bridge and file", "#800000"),
     ("mbist_ctrl", "BIST controller", "#808000"),
     ("clock", "clock tree", "#303030"),
+    ("spare", "spare module (ringed)", "#000000"),
     ("other", "other", "#b8b8b8"),
 ]
 CENTRE = int(pya.Qt.AlignCenter)
@@ -42,6 +43,8 @@ COLOUR = {key: pya.QColor(colour) for key, _, colour in GROUPS}
 def group_of(name, unit):
     if re.match(r"(.*/)?(clkbuf|clkload|clkinv)", name):
         return "clock"
+    if re.match(r"step\d+_spare_\d+_", name):
+        return "spare"
     if unit is None:
         return "other"
     if re.match(r"bank\d+$", unit):
@@ -144,6 +147,18 @@ if table_macros:
     label = pya.QRectF(left - 4, lower + 2, right - left + 8, 11)
     painter.fillRect(label, pya.QColor("#ffffff"))
     painter.drawText(label, CENTRE, "slot table")
+
+# spare modules, too small to see by their cells alone
+spare_places = collections.defaultdict(list)
+for name, (master, x, y, orientation) in components.items():
+    module = re.match(r"(step\d+_spare_\d+)_", name)
+    if module:
+        spare_places[module.group(1)].append(to_pixel(x, y))
+painter.setBrush(pya.QBrush())
+for places in spare_places.values():
+    px = sum(place[0] for place in places) / len(places)
+    py = sum(place[1] for place in places) / len(places)
+    painter.drawEllipse(pya.QPointF(px, py), 4.0, 4.0)
 
 # die outline and pins
 painter.setBrush(pya.QBrush())
