@@ -7,7 +7,9 @@ design work began, and each finding was shown with a concrete case. Findings
 DR1 to DR12 come from that review and R2-1 to R2-6 from a second reading of
 the architecture, and the specification settles them. C1 to C5 are changes
 made after the review, because a synthesis, placement or scan check showed
-the failing case, and V1 to V4 come from the review of those changes.
+the failing case, and V1 to V4 come from the review of those changes. DR13
+to DR15 come from the review of the plan of release 1.4 (spare cells and a
+metal-only change), and E1 notes a change that had no review.
 
 A test is a testbench run (``test=NAME``) and a run is a record in runs/.
 The state is that of run layout-03 (commit 3673c83) and its whole sign-off
@@ -226,6 +228,46 @@ passes there.
        edge.
      - ``test=resets``
      - closed
+   * - DR13
+     - A revision bit tied to 0 left its register's next state unchanged,
+       and a spare drives nothing, so the copy of changed cones would bring
+       in no revision gate, tie or spare, and a later metal change would
+       need new cells.
+     - serious
+     - The step inserts the eight revision bits, their connections into
+       ``core_rdata_q[7:0]`` and the spare modules from its own lists,
+       apart from the copied cones.
+     - spare-01 (each gate drives its read-data bit, 16 cells in each of 44
+       modules), eco2-03 (``frozen`` with ``base_layers``)
+     - see below
+   * - DR14
+     - ECO 1's script chains every new scan flop and stops on a tied clock,
+       and the scan check would report the spare flops as off their chains.
+     - serious
+     - The insertion ties the spare flops' and clock gates' clock, enable
+       and data pins itself and chains none of them, and the scan check
+       leaves spare instances out by name.
+     - spare-01 (own checks), checks (a functional flop off its chain
+       fails)
+     - see below
+   * - DR15
+     - Step 1 would create ``eco_cell_N`` and ``eco_net_N`` names that
+       release 1.3 already holds, and an ``eco_*`` exception would excuse
+       changes to ECO 1's cells.
+     - serious
+     - Each step passes a prefix of its own (``step1_``, ``step2_``) to the
+       patch and the script, and ``[frozen]`` excepts only that prefix and
+       the old cells that the step removes, by name.
+     - spare-01 (``frozen`` without ``eco_*``)
+     - see below
+   * - E1
+     - ECO 1 (release 1.3, the stall counters) was made and signed off
+       without a design review of its plan before it was made.
+     - moderate
+     - None made afterwards. Its tests, mutants and sign-off runs are in
+       eco-01, eco-02 and release-04.
+     - eco-02, release-04
+     - open, not reviewed
 
 DR11 and V1 are closed on the routed layout of layout-03. All 24 macro clock
 pins lead their registers by 43.2 to 64.8 ps at SS, within 40 to 80 ps, and

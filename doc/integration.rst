@@ -512,6 +512,86 @@ start request on the register port to the read that shows done (eco-02,
 release-04).
 
 
+Spare cells and metal changes
+=============================
+
+From release 1.4 on, the layout holds 44 spare modules and eight metal
+revision bits, so that a fix found after tape-out can be made in metal
+alone. The base layer of release 1.4 is the spare level (run spare-01), and
+release 1.4 itself is its first metal change (run eco2-03).
+
+Spare modules
+-------------
+
+Each module holds 16 cells, all of the regular threshold: two inverters
+(INVx1, INVx3), two buffers (BUFx2, BUFx4), NAND2x1, NOR2x1, an AND-OR gate
+(AO21x1), an OR-AND gate (OA21x2), AOI22x1, OAI22x1, XOR2x1, AO22x1, which
+serves as a multiplexer with one of the inverters, one scan flop (SDFHx1),
+one clock gate (ICGx1), and a tie-high and a tie-low cell of its own. Every
+input of the 14 logic cells is on the module's tie-low net, the clock, data,
+scan and enable pins of the flop and the clock gate included, so every
+output is a constant. The outputs are open, the tie-high output is on a net
+of its own with no load, and no spare flop is on a scan chain. The 704 cells
+are instances named ``step1_spare_NN_ROLE`` (for example
+``step1_spare_34_and_or``), with the nets ``step1_spare_NN_low`` and
+``step1_spare_NN_high``.
+
+The modules stand on a grid of 16 columns and 3 rows over the core, 40.0 um
+by 45.4 um. A grid point on a macro moves sideways out of the macro and its
+4 um halo into the channel beside it, and a point that comes within 12 um of
+another is dropped, which leaves 44 modules: 14 in each row of the vertex
+macros and 16 in the middle row. The west strip holds two modules and the
+bank channels the others outside the central region. The cells were placed
+in free sites beside their grid point without moving any cell, and a
+module's cells lie within 2.6 um of their mean place. Every logic cell of
+the core is within 30.2 um of a module, and half of them within 16.6 um
+(spare-01). The mix follows the
+gates that functional fixes of the control logic most often need: a logic
+fix of a few gates, a buffer for a slow net, an inverter pair, a one-bit
+multiplexer, and one state bit with its own gated clock.
+
+Revision bits
+-------------
+
+ID[7:0] comes from eight revision bits in the register bridge,
+``u_reg_bridge.g_revision[N].u_revision``, each with a tie-high cell
+(``u_tie_high``), a tie-low cell (``u_tie_low``) and an AO21x1 gate
+(``u_gate``) that drives bit N of ``u_reg_bridge.core_rdata_q`` directly.
+The gate's A1 pin takes the ID read select (a register access at 0x0B), B
+the rest of the read data, and A2 one of the two ties. The bits are placed
+beside their register. A metal change sets a revision by moving the A2 pin
+of each bit that changes from the tie-low net
+(``step1_revision_low_N``) to the tie-high net (``step1_revision_high_N``)
+or back. Release 1.4 has bit 0 on its tie-high, so ID[7:0] reads 0x01.
+
+Making a metal change
+---------------------
+
+A metal change is a list of pin moves in ``eco/eco2/changes.tcl`` form, one
+pin a line, each naming an instance, its pin and the net that it moves to.
+A net that the layout lacks takes the change's prefix. The nets that carry a
+needed function are found on the base layer's netlist with
+``scripts/find_nets.py``, for example::
+
+   scripts/find_nets.py build/spare/final/spray_pa.v \
+     'status=equal("u_reg_bridge.addr_q", 0x01, 8)' 'running=q("u_mbist_ctrl.running")'
+
+The RTL change goes into a patch that make applies to a copy of the
+sources, and its synthesized netlist is the reference of the equivalence
+check. ``make eco2-layout`` applies the list to the base layer's routed
+database, routes the changed nets again, and stops if any cell was added,
+removed, moved or resized. The sign-off run's ``frozen`` check with
+``base_layers`` then holds every cell and the fill in place, ``equiv`` and
+``rtl`` prove the result against the new RTL, and ``make eco2-masks``
+lists the GDS layers whose shapes changed and fails on a layer outside the
+list that the change is planned to alter.
+
+The router routes a net that gains a pin again as a whole, so a change that
+taps a net which already reached M4 or M5 alters those masks too. Release
+1.4 alters M1 to M5 and the vias V1 to V4, as run eco2-03 records. A change
+that taps only local nets alters fewer.
+
+
 Views
 =====
 
