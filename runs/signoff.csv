@@ -35,3 +35,21 @@ spray_pa_eco1,standard_cell_power_mw,56.5036
 spray_pa_eco1,synth_cells,96458
 spray_pa_eco1,timed_endpoints,84653
 spray_pa_eco1,wire_length_um,2.33689e+06
+spray_pa_spare,bench_mbist_cycles,1344
+spray_pa_spare,bench_ref_latency_cycles,10
+spray_pa_spare,bench_triangles_per_clock,1.672
+spray_pa_spare,cell_area_um2,15504.9
+spray_pa_spare,core_area_um2,87033.5
+spray_pa_spare,die_area_um2,88713.6
+spray_pa_spare,excepted_endpoints,10236
+spray_pa_spare,exceptions,15
+spray_pa_spare,hold_slack_ns,0.008009
+spray_pa_spare,max_delays_ns,0.888
+spray_pa_spare,multicycles,7
+spray_pa_spare,period_ns,0.8889
+spray_pa_spare,power_mw,164.467
+spray_pa_spare,setup_slack_ns,0.0244
+spray_pa_spare,standard_cell_power_mw,56.5078
+spray_pa_spare,synth_cells,96830
+spray_pa_spare,timed_endpoints,84653
+spray_pa_spare,wire_length_um,2.33734e+06
