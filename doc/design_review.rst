@@ -238,8 +238,8 @@ passes there.
        ``core_rdata_q[7:0]`` and the spare modules from its own lists,
        apart from the copied cones.
      - spare-01 (each gate drives its read-data bit, 16 cells in each of 44
-       modules), eco2-03 (``frozen`` with ``base_layers``)
-     - see below
+       modules), signoff-06 (``frozen`` with ``base_layers``)
+     - closed (signoff-06)
    * - DR14
      - ECO 1's script chains every new scan flop and stops on a tied clock,
        and the scan check would report the spare flops as off their chains.
@@ -247,9 +247,9 @@ passes there.
      - The insertion ties the spare flops' and clock gates' clock, enable
        and data pins itself and chains none of them, and the scan check
        leaves spare instances out by name.
-     - spare-01 (own checks), checks (a functional flop off its chain
-       fails)
-     - see below
+     - signoff-06 (own checks on both layouts), checks (a functional flop
+       off its chain fails)
+     - closed (signoff-06)
    * - DR15
      - Step 1 would create ``eco_cell_N`` and ``eco_net_N`` names that
        release 1.3 already holds, and an ``eco_*`` exception would excuse
@@ -258,8 +258,8 @@ passes there.
      - Each step passes a prefix of its own (``step1_``, ``step2_``) to the
        patch and the script, and ``[frozen]`` excepts only that prefix and
        the old cells that the step removes, by name.
-     - spare-01 (``frozen`` without ``eco_*``)
-     - see below
+     - spare-01, signoff-06 (``frozen`` without ``eco_*``)
+     - closed (signoff-06)
    * - E1
      - ECO 1 (release 1.3, the stall counters) was made and signed off
        without a design review of its plan before it was made.
@@ -275,3 +275,14 @@ every one of the 648 SRAM pin groups keeps the 45 ps margin. The worst hold is
 51.8 ps at FF on the address of a macro of vertex bank 0, and the worst setup
 is 65.9 ps at SS on the write data of a macro of vertex bank 6, which closes
 DR12 and V2.
+
+DR13 to DR15 stand on the recorded runs of release 1.4's two levels
+(signoff-06), which passed, and on the project's checks seen to fail
+(checks): each of the eight revision gates drives its read-data bit, and
+every one of the 44 spare modules holds 16 cells (spare-01); ``frozen``
+passed at the spare level without ECO 1's ``eco_*`` excepted, and at the
+metal change's level with ``base_layers``; the scan check passed on both
+layouts with the 44 spare flops left out by name, and fails on a functional
+flop off its chain. They are closed on those runs, pending release 1.4's
+release run. E1 stays open: ECO 1 was not reviewed before it was made.
+

@@ -13,18 +13,18 @@ signals are specified in the SPRAY-PA interface specification, and this
 document gives what the chip needs to place, supply, clock, constrain and
 test the block.
 
-This document describes release 1.3. Its layout is release 1.2's layout
-(layout-12, the flow of commit 7128e62) with the functional ECO that adds the
-registers PORT_STALLS (0x06) and BANK_STALLS (0x07): 605 cells added and 102
-removed, with outline, pins, pin orders, power grid, constraints and clock
-tree kept. Every figure below is from the ECO layout's whole sign-off run
-eco-02 at the level ``spray_pa_eco1`` and from the release run release-04,
-which built the same DEF from a clean checkout and signed it off with
-``--release``, unless its row or sentence names another source; a figure
-that is the same on layout-12 (signoff-05) names that run where only it
-recorded it. The flow's own DRC deck, run over the whole die in 68 windows
-side by side, found no marker of a judged rule on the ECO's GDS (eco-02,
-release-04). A figure that no run record holds is marked as not recorded.
+This document describes release 1.4. Its layout is release 1.3's (release
+1.2's layout-12 with the functional ECO that adds PORT_STALLS and
+BANK_STALLS, eco-02) with the ID register, eight metal revision bits and 44
+spare modules added as a base-layer change (spare-01), and one metal-only
+change on top, which sets the metal revision and the BIST term of STATUS[2]
+(eco2-01). Outline, pins, pin orders, power grid, constraints and clock tree
+are release 1.3's. Figures that the two steps change (cells, area,
+utilization, power and the views) are from the recorded sign-off run of the
+metal change's level ``spray_pa_eco2`` (signoff-06) unless their row or
+sentence names another run. Figures that the steps leave as they were still
+name release 1.3's runs, eco-02 and release-04, where only those recorded
+them. A figure that no run record holds is marked as not recorded.
 
 
 Outline
@@ -52,16 +52,17 @@ the floorplan.
    * - Macros
      - 16 single-port 64x256 and 4 two-port 64x64, fixed
      - layout-12
-   * - Cells after synthesis of release 1.3's RTL
-     - 96,458 cells with the macros, 11,036 registers
-     - eco-02, release-04
+   * - Cells after synthesis of release 1.4's RTL
+     - 97,110 cells with the macros, 11,036 registers
+     - signoff-06
    * - Cells placed
-     - 118,746 logic cells, 47.7% utilization with the macros
-     - eco-02, release-04
+     - 119,499 logic cells, 704 of them in spare modules, 47.8%
+       utilization with the macros
+     - spare-01, signoff-06
    * - Threshold voltage
-     - 18.3% of the logic cells SLVT (their share of the area not
+     - 18.2% of the logic cells SLVT (their share of the area not
        recorded), the rest LVT and RVT
-     - eco-02, release-04
+     - signoff-06
    * - Routing layers
      - signals on M2 to M7, supply mesh on M8 and M9
      - layout-12
@@ -164,7 +165,7 @@ centred at y = 5.68 + 10k um and VSS stripes at y = 3.08 + 10k um, for k = 0
 to 13. The chip's grid connects to the M9 stripes, over which sign-off feeds
 the block.
 
-.. list-table:: Supply current at full rate (eco-02, release-04, estimate)
+.. list-table:: Supply current at full rate (signoff-06, estimate)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -173,18 +174,18 @@ the block.
      - Source
    * - Power of the block, ``test=workload`` (1.672 triangles a cycle),
        ``func`` at 888.9 ps, TT, extracted parasitics
-     - 164.46 mW
+     - 164.47 mW
      - sign-off's power check
    * - of which the 20 macros
      - 107.96 mW
-     - 164.46 mW less the cells
+     - 164.47 mW less the cells
    * - of which the cells (clock 8.59 mW; sign-off's leakage figure,
        2.91 mW, was not split between cells and macros)
-     - 56.50 mW
+     - 56.51 mW
      - sign-off's power check
    * - Current in VDD and out of VSS at 0.7 V
      - 235 mA
-     - 164.46 mW / 0.7 V
+     - 164.47 mW / 0.7 V
    * - Mean current of one M9 pin stripe
      - 7.3 mA
      - 235 mA / 32
@@ -299,7 +300,10 @@ neighbour's budget.
      - 120.7 ps
      - within 2.8 ps
 
-The insertion at all registers, and its spread, were not recorded. The
+On the release 1.4 levels (signoff-06) the ``core_clk`` mean at the port
+registers is 296.9 ps at SS, 229.4 ps at TT and 193.7 ps at FF, and the port
+skew 17.9 ps at FF, because neither step changed the tree. The insertion at
+all registers, and its spread, were not recorded. The
 spread of the ``core_clk`` port registers meets the specification's bar
 of 44.4 ps but not release 1.2's own target of 7.8 ps, which release 1.3
 keeps. At FF the port registers behind clock gates arrive early against the
@@ -494,14 +498,19 @@ polarity follows from the length. The ECO stitched its 66 new flops into the
 nearest chain and passed runs of flops on to the next chains, so no chain
 holds more than 1,000 (eco-02). No chain ends on the first stage of a
 synchronizer. A shift simulation of the final netlist through every chain
-(2,032 cycles, 13,348 bits compared) passed in eco-02 and release-04.
+(2,032 cycles, 13,348 bits compared) passed in eco-02 and release-04, and
+on both release 1.4 levels (signoff-06), whose chains are release 1.3's.
+The 44 spare flops (``step1_spare_NN_flop``) have their clock, data, scan
+input and scan enable tied low and are on no chain. The project's scan check
+leaves them out by name.
 
 Memory BIST
 -----------
 
 One BIST run tests all 20 macros, both ports of each two-port macro
 included, and reports pass or fail for each macro in the BIST_FAIL register.
-The block must be idle before the start. The upstream therefore writes every
+The block must be idle before the start. From release 1.4 on, STATUS[2]
+reads 0 during a run, so software that waits for idle waits out the run. The upstream therefore writes every
 slot it has taken, ends its draw and then holds ``sa_ready``, ``vw_valid``
 and ``rs_valid`` low, and setup takes every primitive. The start procedure, the register map
 and the outcome of a refused start are given in the SPRAY-PA interface
@@ -518,7 +527,7 @@ Spare cells and metal changes
 From release 1.4 on, the layout holds 44 spare modules and eight metal
 revision bits, so that a fix found after tape-out can be made in metal
 alone. The base layer of release 1.4 is the spare level (run spare-01), and
-release 1.4 itself is its first metal change (run eco2-03).
+release 1.4 itself is its first metal change (run eco2-01, trial C).
 
 Spare modules
 -------------
@@ -588,7 +597,7 @@ list that the change is planned to alter.
 
 The router routes a net that gains a pin again as a whole, so a change that
 taps a net which already reached M4 or M5 alters those masks too. Release
-1.4 alters M1 to M5 and the vias V1 to V4, as run eco2-03 records. A change
+1.4 alters M1 to M5 and the vias V1 to V4, as run eco2-01 records. A change
 that taps only local nets alters fewer.
 
 
@@ -702,8 +711,8 @@ used at every corner with a 10% derate.
 - DRC beyond the flow's deck, which is the only one for ASAP7.
 - The flow's own DRC deck in its deep mode over the whole die as one piece.
   The whole die was checked flat in 68 windows, each with a 2 um border
-  (eco-02, release-04): no judged marker, 339,361 markers of stock
-  rules. A rule that reaches farther than 2 um sees only its window and
+  (signoff-06): no judged marker on the spare level's or the metal
+  change's GDS, 340,320 markers of stock rules on each. A rule that reaches farther than 2 um sees only its window and
   border there.
 - LVS, for which ASAP7 has no deck. Sign-off traced the metal to the pins.
 - Antenna rules, which ASAP7 does not have.
@@ -714,8 +723,9 @@ used at every corner with a 10% derate.
 - The resets at a ``reg_clk`` period other than 5 ns.
 - The Liberty models, the LEF abstract and the GDS in a parent design.
 
-The project's own checks on the ECO layout (eco-02, release-04) give an SRAM
-clock lead of 48.7 to 75.5 ps at SS, with none of the 24 clock pins outside
-40 to 80 ps, and an SRAM margin of 55.0 ps worst, in hold at FF on the write
-address of ``u_count_unit.u_table0``, with none of the 648 pin groups under
-45 ps.
+The project's own checks on the spare level's layout (signoff-06) give an
+SRAM clock lead of 48.5 to 75.8 ps at SS, with none of the 24 clock pins
+outside 40 to 80 ps, and an SRAM margin of 55.0 ps worst, in hold at FF on
+the write address of ``u_count_unit.u_table0``, with none of the 648 pin
+groups under 45 ps.The metal change's layout gives the same figures,
+and every own check passes on both layouts.

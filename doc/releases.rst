@@ -34,6 +34,12 @@ drop are estimates.
      - release-04 (release run) on layout-12 and its ECO, the layout of
        eco-02
      - ``git checkout 6ef7f09 && make signoff SIGNOFF_FLAGS=--release``
+   * - 1.4
+     - not yet released
+     - signoff-06 (recorded runs) on the layouts of spare-01 and eco2-01; no
+       release run yet
+     - ``make signoff SIGNOFF_FLAGS=--release`` from its release commit,
+       once made
 
 
 Release 1.0
@@ -359,3 +365,82 @@ layout's whole die, the nine own checks passed on both layouts, and the
 views built from the ECO layout read back within 0.4 ps of sign-off. The
 commit "Release 1.3" records the run and changes nothing that the build
 reads. Port skew stands in ``signoff/pending``, as in release 1.2.
+
+
+Release 1.4
+===========
+
+Release 1.4 turns release 1.3's routed layout into a base that metal-only
+changes can fix, and proves it with one such change. It is built in two
+steps, each a sign-off level of its own with the limits of ``spray_pa``.
+
+The first step, ``spray_pa_spare``, is a base-layer change made like ECO 1
+(``eco/spare/``, spare-01): the ID register at 0x0B, eight metal revision
+bits in the register bridge and 44 spare modules of 16 cells, inserted in
+free sites of release 1.3's layout with no cell moved. ID reads
+0x5350_0100 there. The second step, ``spray_pa_eco2``, is a metal-only
+change on that layout (``eco/eco2/``, eco2-01): revision bit 0 moves to its
+tie-high, so ID reads 0x5350_0101, and one spare AND-OR gate clears
+STATUS[2] while a BIST run is in progress. It adds, removes, moves and
+resizes no cell, and alters the masks M1 to M5 and V1 to V4. The register
+changes are given in the SPRAY-PA interface specification, section ID and
+the idle bit by release, and the spare cells and the way to make a metal
+change in the SPRAY-PA integration notes, section Spare cells and metal
+changes.
+
+Release 1.2's and release 1.3's RTL, bench and scripts stay as they are.
+``make signoff`` rebuilds both of their layouts and holds each DEF to the
+checksum of its release (``runs/released-layouts.md5``), then builds both
+steps and signs off the two new levels. Release 1.2 and release 1.3 keep the
+verdicts of their release runs, which ``git checkout 6ef7f09 && make
+signoff SIGNOFF_FLAGS=--release`` gives again.
+
+.. list-table:: Release 1.4's levels (spare-01, eco2-01, signoff-06) against release 1.3 (release-04)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.3
+     - Spare level
+     - Release 1.4
+   * - Cells added, removed
+     - 605, 102 (against release 1.2)
+     - 778 (goal at most 800), 25
+     - 0 (goal at most 0), 0
+   * - Nets rerouted
+     - 2,454
+     - 1,370
+     - 6
+   * - Masks changed
+     - every layer
+     - every layer
+     - M1 to M5, V1 to V4
+   * - Setup at SS, hold at SS and FF
+     - +26.2 ps, +22.9 ps, +8.1 ps
+     - +24.4 ps, +23.4 ps, +8.0 ps
+     - +24.4 ps, +23.4 ps, +8.0 ps
+   * - Port skew at FF
+     - 17.9 ps
+     - 17.9 ps
+     - 17.9 ps
+   * - Standard cells, ``power_mw`` (est.)
+     - 56.50 mW, 164.46 mW
+     - 56.51 mW, 164.47 mW
+     - 56.51 mW, 164.47 mW
+   * - IR drop, worst rail (est.)
+     - 2.40%
+     - 2.40%
+     - 2.40%
+   * - Placed logic cells, flops
+     - 118,746, 11,036
+     - 119,499, 11,036 and 44 spare flops
+     - 119,499, 11,036 and 44 spare flops
+
+The recorded runs of both levels (signoff-06) gave::
+
+   SIGNOFF PASS spray_pa_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS spray_pa_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.4 has no release run yet: ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of its release commit remains to be made, and the
+figures above are those of the recorded runs.

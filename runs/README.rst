@@ -45,6 +45,15 @@ unit. ``release-03`` is a release run of release 1.3 that was stopped before
 its ECO level had been signed off, and ``release-04`` release 1.3's release
 run, from a clean checkout, over both levels.
 
+Release 1.4's spare cells and metal change: ``spare-01`` is the spare
+level's layout that ``make spare-layout`` builds on ECO 1's routed database,
+with a first sign-off run on ECO 1's bench; ``eco2-01`` records three trials
+of the metal change on it, of which the third is kept; and ``signoff-06``
+the recorded sign-off runs of both levels with their own benches, the
+whole-die deck, the own checks, the masks and the views.
+``spray_pa_eco2_routed.png`` shows the metal change's layout by unit, with
+the spare modules ringed.
+
 .. list-table::
    :header-rows: 1
 
@@ -380,3 +389,39 @@ run, from a clean checkout, over both levels.
      - as layout-12
      - 0 (router), 0 (sign-off sample), 0 judged on both whole dies
      - 47.6% and 47.7% utilized
+   * - `spare-01 <spare-01.rst>`_
+     - release 1.2 with ``eco/rtl.patch`` and ``eco/spare/rtl.patch``
+     - spare level's GDS on eco-02's database, sign-off with ECO 1's bench
+       (25 passed, the bench's ID reads failed)
+     - 119,499 placed (778 added, 25 removed)
+     - 11,036 and 44 spare flops
+     - +24.4 (sign-off, SS func)
+     - 0
+     - +8.0 (sign-off, FF)
+     - not recorded
+     - 0 (router), 0 (sign-off sample)
+     - 15,504.9 (47.8% utilized)
+   * - `eco2-01 <eco2-01.rst>`_
+     - spare-01's with ``eco/eco2/rtl.patch``
+     - metal change trials A to C on spare-01's database; C kept, with a
+       sign-off run on ECO 1's bench (25 passed)
+     - 119,499 (0 added)
+     - 11,036 and 44 spare flops
+     - -35.4 (B) and +0.5 (C) (flow's extraction), +24.4 (C, sign-off)
+     - not recorded
+     - +8.2 (flow's extraction), +8.0 (C, sign-off, FF)
+     - not recorded
+     - 17,118 (router, A, stopped), 0 (B, C)
+     - as spare-01
+   * - `signoff-06 <signoff-06.rst>`_
+     - the two levels' patched copies with their benches
+     - recorded sign-off: ``spray_pa_spare`` and ``spray_pa_eco2`` SIGNOFF
+       PASS
+     - 119,499 and 119,499
+     - 11,036 and 44 spare flops
+     - +24.4 and +24.4 (sign-off, SS func)
+     - 0
+     - +8.0 and +8.0 (sign-off, FF)
+     - not recorded
+     - 0 (sign-off sample), 0 judged on both whole dies
+     - 47.8% utilized

@@ -35,6 +35,24 @@ spray_pa_eco1,standard_cell_power_mw,56.5036
 spray_pa_eco1,synth_cells,96458
 spray_pa_eco1,timed_endpoints,84653
 spray_pa_eco1,wire_length_um,2.33689e+06
+spray_pa_eco2,bench_mbist_cycles,1344
+spray_pa_eco2,bench_ref_latency_cycles,10
+spray_pa_eco2,bench_triangles_per_clock,1.672
+spray_pa_eco2,cell_area_um2,15504.9
+spray_pa_eco2,core_area_um2,87033.5
+spray_pa_eco2,die_area_um2,88713.6
+spray_pa_eco2,excepted_endpoints,10236
+spray_pa_eco2,exceptions,15
+spray_pa_eco2,hold_slack_ns,0.008009
+spray_pa_eco2,max_delays_ns,0.888
+spray_pa_eco2,multicycles,7
+spray_pa_eco2,period_ns,0.8889
+spray_pa_eco2,power_mw,164.467
+spray_pa_eco2,setup_slack_ns,0.024395
+spray_pa_eco2,standard_cell_power_mw,56.5078
+spray_pa_eco2,synth_cells,97110
+spray_pa_eco2,timed_endpoints,84653
+spray_pa_eco2,wire_length_um,2.3374e+06
 spray_pa_spare,bench_mbist_cycles,1344
 spray_pa_spare,bench_ref_latency_cycles,10
 spray_pa_spare,bench_triangles_per_clock,1.672
