@@ -121,4 +121,4 @@ views-check-selftest: $(VIEWS)/sdc/spray_pa_func_SS.sdc $(VIEWS_NETLIST) $(VIEWS
 	cat $< tests/cases/views/bogus_port.sdc > $(VIEWS_BAD)/sdc/spray_pa_func_SS.sdc
 	$(MAKE) --no-print-directory VIEWS_CHECK=$(VIEWS_BAD) VIEWS_CHECK_SDC_DIR=$(VIEWS_BAD)/sdc VIEWS_MODES=func VIEWS_CORNERS=SS \
 	  VIEWS_RESULTS=$(VIEWS_BAD)/func_SS.txt views-check > $(VIEWS_BAD)/check.log 2>&1; \
-	  status=$$?; grep "^FAIL" $(VIEWS_BAD)/check.log; [ $$status -ne 0 ] && grep -q "^FAIL func SS: Warning.*vw_strobe" $(VIEWS_BAD)/check.log
+	  status=$$?; grep "^FAIL" $(VIEWS_BAD)/check.log; [ $$status -ne 0 ] && grep -q "^FAIL func SS: .*WARNING STA-0366.*vw_strobe" $(VIEWS_BAD)/check.log
