@@ -15,7 +15,9 @@ foreach result $results {
   # warnings and errors of the session
   set file [open [file rootname $result].log]
   foreach line [split [read $file] \n] {
-    if {[regexp {^(Warning|Error)} $line]} {
+    # the timer's own warnings come as [WARNING STA-N]; a session without a
+    # LEF warns of that in every mode, which is expected
+    if {[regexp {^(Warning|Error)|^\[ERROR|^\[WARNING STA-} $line]} {
       lappend failures "$mode $corner: $line"
     }
   }
