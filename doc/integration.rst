@@ -604,15 +604,16 @@ that taps only local nets alters fewer.
 Views
 =====
 
-``make eco1-views`` builds the hand-off views from the ECO's routed
-database, and each is read back in a fresh timing session against the ECO
-level's sign-off run. ``make signoff`` built them in eco-02 and release-04,
-each in its own folder of the build (``gds``, ``lef``, ``liberty``,
+``make eco2-views`` builds the hand-off views from the metal change's
+routed database, and each is read back in a fresh timing session against
+that level's sign-off run (signoff-06). Release 1.3's were built the same
+way from the ECO layout (``make eco1-views``) in eco-02 and release-04, each
+in its own folder of the build (``gds``, ``lef``, ``liberty``,
 ``verilog``, ``spef`` and ``sdc``). The records views-01 and views-02 give
 how the views are made and checked, and eco-02 why the SPEF is now
 extracted by OpenROAD. The sizes of the files were not recorded.
 
-.. list-table:: Hand-off views (ECO layout)
+.. list-table:: Hand-off views (metal change's layout)
    :header-rows: 1
    :widths: 14 24 18 18 26
 
@@ -654,7 +655,7 @@ extracted by OpenROAD. The sizes of the files were not recorded.
      - chip timing, budgets
      - ``spray_pa_func_SS.sdc`` and five more
 
-.. list-table:: Read-back of the views against sign-off, worst slack (ps, eco-02)
+.. list-table:: Read-back of the views against sign-off, worst slack (ps, signoff-06)
    :header-rows: 1
    :widths: 22 20 20 20 18
 
@@ -664,25 +665,28 @@ extracted by OpenROAD. The sizes of the files were not recorded.
      - Hold FF
      - Sign-off
    * - ``func``
-     - +26.1
-     - +26.2
-     - +8.1
-     - +8.1
+     - +24.3
+     - +24.4
+     - +8.0
+     - +8.0
    * - ``mbist``
-     - +26.1
-     - +26.2
-     - +8.1
-     - +8.1
+     - +24.3
+     - +24.4
+     - +8.0
+     - +8.0
    * - ``shift``
-     - +133.5
-     - +133.7
-     - +8.1
-     - +8.1
+     - +84.0
+     - +84.2
+     - +8.0
+     - +8.0
 
 Each SDC was read in a session of its own on the hand-off netlist and SPEF.
-The check fails on an unconstrained endpoint or a constraint fault, and in
-eco-02 and release-04 every one of the six sessions passed within 0.4 ps of
-sign-off's figure (the check's tolerance is 15 ps).
+The check fails on an unconstrained endpoint, a constraint fault or a
+warning of the timer, and leaves out only the clock pins of the 44 spare
+flops, which are tied off. On the metal change's layout every one of the six
+sessions passed within 0.2 ps of sign-off's figure (signoff-06; the check's
+tolerance is 15 ps), as release 1.3's did within 0.4 ps (eco-02,
+release-04).
 
 The read-back and the Liberty models time each arc of a cell alone, as
 sign-off does. Where two inputs of a cell carry one net, the router's timer

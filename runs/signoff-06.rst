@@ -92,6 +92,27 @@ level's GDS::
 Own checks, ``make eco2-checks`` with this run's extraction, gave the same
 lines as the spare level's above, ``own checks: 9 pass, 0 open, 0 fail``.
 
+The hand-off views, ``make eco2-views`` from this layout against this
+run's report, first failed in every session::
+
+   FAIL func SS: Warning: There are 44 unclocked register/latch pins.
+   FAIL func SS: 45 lines of constraint faults (unconstrained endpoints, loops or clocks), listed in the log
+
+The 44 pins are the spare flops' clocks, which the step ties off. The
+read-back now leaves them out by name, as the scan check does, and counts
+the timer's own warnings (``[WARNING STA-N]``), which it had passed over
+before, so that its selftest on an SDC with an unknown port fails again on
+that warning. On the same views it then gave::
+
+   mode   corner      setup    signoff     diff       hold    signoff     diff
+   func   SS         0.0243     0.0244  -0.0001     0.0233     0.0234  -0.0000
+   func   FF         0.2298     0.2295  +0.0002     0.0080     0.0080  -0.0000
+   mbist  SS         0.0243     0.0244  -0.0001     0.0233     0.0234  -0.0000
+   mbist  FF         0.2298     0.2295  +0.0002     0.0080     0.0080  -0.0000
+   shift  SS         0.0840     0.0842  -0.0002     0.0233     0.0234  -0.0000
+   shift  FF         0.4650     0.4651  -0.0001     0.0080     0.0080  -0.0000
+   PASS read-back of 6 sessions within 0.015 ns of sign-off
+
 Continuous integration's mutant run on the metal change's copy, in the dry
 run of ``.ci/run`` on a clean clone of commit 31d822e (19 minutes, exit 0),
 caught every mutant
