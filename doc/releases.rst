@@ -441,6 +441,9 @@ The recorded runs of both levels (signoff-06) gave::
    SIGNOFF PASS spray_pa_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS spray_pa_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Release 1.4 has no release run yet: ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of its release commit remains to be made, and the
-figures above are those of the recorded runs.
+The release run from a clean checkout of commit 6fd0756 (release-05)
+rebuilt release 1.2's and release 1.3's DEFs with their checksums and the
+two new DEFs of signoff-06, and gave ``SIGNOFF PASS spray_pa_spare: 30
+passed`` with ``--release``. Its verdict on the metal change's level was not
+yet recorded, so release 1.4 is not yet released, and the figures above are
+those of the recorded runs.
