@@ -444,6 +444,6 @@ The recorded runs of both levels (signoff-06) gave::
 The release run from a clean checkout of commit 6fd0756 (release-05)
 rebuilt release 1.2's and release 1.3's DEFs with their checksums and the
 two new DEFs of signoff-06, and gave ``SIGNOFF PASS spray_pa_spare: 30
-passed`` with ``--release``. Its verdict on the metal change's level was not
-yet recorded, so release 1.4 is not yet released, and the figures above are
-those of the recorded runs.
+passed`` and ``SIGNOFF PASS spray_pa_eco2: 30 passed`` with ``--release``.
+Its own checks, mask comparison and views were not recorded, so release 1.4
+is not yet released, and the figures above are those of the recorded runs.

@@ -53,7 +53,7 @@ the recorded sign-off runs of both levels with their own benches, the
 whole-die deck, the own checks, the masks and the views.
 ``spray_pa_eco2_routed.png`` shows the metal change's layout by unit, with
 the spare modules ringed. ``release-05`` is release 1.4's release run, from
-a clean checkout, with the spare level signed off in it.
+a clean checkout, with both new levels signed off in it.
 
 .. list-table::
    :header-rows: 1
@@ -428,14 +428,14 @@ a clean checkout, with the spare level signed off in it.
      - 47.8% utilized
    * - `release-05 <release-05.rst>`_
      - 6fd0756 (signoff-06's sources)
-     - all four layouts rebuilt with their DEFs; ``spray_pa_spare`` SIGNOFF
-       PASS with ``--release``, the metal change's level still running when
-       recorded
+     - all four layouts rebuilt with their DEFs; ``spray_pa_spare`` and
+       ``spray_pa_eco2`` SIGNOFF PASS with ``--release``; own checks, masks
+       and views not recorded
      - 119,499
      - 11,036 and 44 spare flops
      - +24.4 (sign-off, SS func, ``spray_pa_spare``)
      - 0
      - +8.0 (sign-off, FF, ``spray_pa_spare``)
      - not recorded
-     - 0 judged on the spare level's whole die
+     - 0 judged on both whole dies
      - 47.8% utilized

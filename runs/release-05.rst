@@ -5,8 +5,8 @@ release-05
 The release run of release 1.4: ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of commit 6fd0756 with an empty build folder (a link
 to an empty folder outside the checkout), started at 10:50. This record was
-written while the run was signing off the metal change's level, and gives
-what the run had reached by then.
+written after both verdicts, while the run's own checks, mask comparison and
+views of the two layouts were still running.
 
 The run rebuilt release 1.2's layout and ECO 1 on it, and both DEFs passed
 their checksums::
@@ -41,6 +41,14 @@ windows, eight at a time, 2,686 s)::
 Metal change
 ============
 
-Not reached when this record was written: the level ``spray_pa_eco2`` was
-being signed off, and the own checks, the mask comparison and the views of
-the run come after it.
+::
+
+   SIGNOFF PASS spray_pa_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The flow's rule deck over the metal change's whole GDS::
+
+   rules 258, judged markers 0, markers in stock rules 340320
+
+``record`` found the metal change's 20 main figures within 2% of
+signoff-06's rows. The own checks, the mask comparison and the views of this
+run had not ended when this was written.
