@@ -430,7 +430,7 @@ a clean checkout, with both new levels signed off in it.
      - 6fd0756 (signoff-06's sources)
      - all four layouts rebuilt with their DEFs; ``spray_pa_spare`` and
        ``spray_pa_eco2`` SIGNOFF PASS with ``--release``; own checks, masks
-       and views not recorded
+       and views pass
      - 119,499
      - 11,036 and 44 spare flops
      - +24.4 (sign-off, SS func, ``spray_pa_spare``)

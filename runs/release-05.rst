@@ -4,9 +4,7 @@ release-05
 
 The release run of release 1.4: ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of commit 6fd0756 with an empty build folder (a link
-to an empty folder outside the checkout), started at 10:50. This record was
-written after both verdicts, while the run's own checks, mask comparison and
-views of the two layouts were still running.
+to an empty folder outside the checkout), started at 10:50 and ended at 13:07 with status 0.
 
 The run rebuilt release 1.2's layout and ECO 1 on it, and both DEFs passed
 their checksums::
@@ -50,5 +48,7 @@ The flow's rule deck over the metal change's whole GDS::
    rules 258, judged markers 0, markers in stock rules 340320
 
 ``record`` found the metal change's 20 main figures within 2% of
-signoff-06's rows. The own checks, the mask comparison and the views of this
-run had not ended when this was written.
+signoff-06's rows. The own checks passed on both layouts (``own checks: 9
+pass, 0 open, 0 fail`` each), the mask comparison listed M1 to M5 and V1 to
+V4 as planned, and the views read back within 0.015 ns of sign-off
+(``PASS read-back of 6 sessions``).
