@@ -256,9 +256,10 @@ Clocks
      - the register side of the register bridge and chain 11
 
 The two clocks are asynchronous to each other, and the block needs no phase
-relation between them. Both must run while their resets are asserted. The
-block has clock gates inside, which ``scan_en`` opens, and no divided or
-generated clock.
+relation between them. Both must run while their resets are asserted.
+``reg_clk`` may stop between register accesses, with ``rp_req`` and
+``rp_ack`` low, while the core runs. The block has clock gates inside, which
+``scan_en`` opens, and no divided or generated clock.
 
 The port budgets are counted from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's clock must therefore arrive at
@@ -422,11 +423,13 @@ minimum lengths are derived in the SPRAY-PA specification, section Resets.
      - the register port accepts a request
 
 Both minimum lengths are set by the register port handshake at a ``reg_clk``
-period of 5 ns and grow with that period. The resets may be applied alone, in
-either order or together. No port accepts a transfer while the logic behind
-it is in reset or the slot table is being cleared, and the outcome of a
-register access in flight at a reset is given in the SPRAY-PA interface
-specification, section Reset behaviour.
+period of 5 ns and grow with that period. At power-up both resets are applied
+with both clocks running, and ``core_rst_n`` is released no earlier than 36
+``core_clk`` cycles after ``reg_rst_n`` falls. Once both have been applied,
+the resets may be applied alone, in either order or together. No port
+accepts a transfer while the logic behind it is in reset or the slot table is
+being cleared, and the outcome of a register access in flight at a reset is
+given in the SPRAY-PA interface specification, section Reset behaviour.
 
 
 Test

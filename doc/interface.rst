@@ -87,7 +87,10 @@ crossing. ``rp_ack`` therefore rises three ``reg_clk`` cycles after R0, four
 at most, and a whole access takes eight ``reg_clk`` cycles (40 ns), ten at
 most (50 ns). The fields are at least two core cycles old when the core
 samples them, and the read data is at least two ``reg_clk`` cycles old when
-the register side takes it.
+the register side takes it. A request raised before the register side's
+internal reset has ended, up to five ``reg_clk`` edges after ``reg_rst_n``
+rises, is held until it ends, so its ``rp_ack`` can rise up to seven
+``reg_clk`` cycles after R0.
 
 
 Port tables
@@ -460,8 +463,13 @@ The access types are rw (read and write), ro (read only), rw1c (a written 1
 clears the bit, a written 0 leaves it) and w1 (a written 1 acts, a written 0
 does nothing). Every register takes its reset value from the core reset, and
 a reset of the register side alone changes none of them. STATUS reads
-0x0000_0000 while the slot table is cleared after a core reset and
-0x0000_0005 (ready and idle) from the end of the clear until traffic starts.
+0x0000_0000 while the slot table is cleared after a core reset. For the eight
+cycles after each table clear, after a core reset or a BIST run, it reads
+0x0000_0001 while the count unit loads the counts at the release pointer, and
+it reads 0x0000_0005 (ready and idle) from then until traffic starts. STATUS[0]
+stays set during a BIST run and falls one cycle before STATUS[1] falls, when
+the table clear after the run starts. STATUS then reads 0x0000_0000 during
+that clear, as after a core reset.
 
 .. list-table:: Register fields
    :header-rows: 1
@@ -507,7 +515,9 @@ a reset of the register side alone changes none of them. STATUS reads
      - no BIST run is in progress (STATUS[1] low), no slot is allocated, the
        reference ingress, reference queue, walker and write buffer are
        empty, no pair is between the walker and the output register, the
-       output register is empty and the count unit has no change pending
+       output register is empty, the count unit has no change pending and it
+       has loaded the counts at the release pointer, which takes the eight
+       cycles after each table clear
    * - ERROR
      - 0
      - vw unallocated
@@ -856,8 +866,8 @@ run takes place, STATUS[1] stays 0, the ports stay open and the traffic in
 flight goes on. BIST_STATUS[1:0] and BIST_FAIL keep the results of the last
 run. This holds for a start while traffic is in flight, while a stall on the
 primitive port holds pairs, while a run is in progress (that run completes)
-and during the slot table clear after a reset or a run. A written 0 does
-nothing.
+and during the slot table clear after a reset or a run and the eight cycles
+after it. A written 0 does nothing.
 
 The edge that takes a start raises STATUS[1], and the ports close one cycle
 later, because the hold is a register. A transfer accepted at that edge makes
@@ -876,7 +886,8 @@ port, the testbench run ``test=bist`` measured 1,344 core cycles from raising
 shows done (run layout-01, commit cc694d9). That figure includes the register
 port crossings and the polling. Every port is held not ready during the run
 and the table clear. A core reset during a run stops it at once and clears
-the results.
+the results. A run leaves the ring pointers as they are, so ``sa_slot``
+continues in ring order after it.
 
 
 Output stream
@@ -904,17 +915,21 @@ accepted to the edge at which the primitive port transfers the beat that
 carries the last triangle the reference's beat completes, or the draw's
 end-of-draw beat when the beat completes none. With ``pp_ready`` high and no
 bank contention the limit is ten cycles for any topology at full input rate.
-A beat of one pair is seen after eight cycles, and the SPRAY-PA
-specification, section Stages, gives the rest.
+It applies to a beat that completes a triangle or ends its draw. A beat that
+does neither has no limit of its own, because the end-of-draw beat that its
+references are measured to comes from the upstream. A beat of one pair is
+seen after eight cycles, and the SPRAY-PA specification, section Stages,
+gives the rest.
 
-The sustained rate is measured on a grid mesh sent as a triangle list in row
-order, six references per vertex, at full input rate with ``pp_ready`` high.
-For each mesh it is the number of triangles sent divided by the cycles from
-the transfer of the mesh's first triangle to that of its last, and the figure
-is the lowest over the row lengths. Row lengths run from 16 to less than W, so
-that every reuse of a vertex falls within the reuse window (a vertex is named
-again when the newest slot is one row length past it), and include multiples
-of the bank count. The rate must be at least 1.5 triangles a cycle
+The sustained rate is measured on a grid mesh of at least six rows sent as a
+triangle list in row order, six references per vertex, at full input rate with
+``pp_ready`` high. The first row of the mesh is allocated and written in row
+order before the draw. For each mesh the rate is the number of triangles sent
+divided by the cycles from the transfer of the mesh's first triangle to that
+of its last, and the figure is the lowest over the row lengths. Row lengths
+run from 16 to less than W, so that every reuse of a vertex falls within the
+reuse window (a vertex is named again when the newest slot is one row length
+past it), and include multiples of the bank count. The rate must be at least 1.5 triangles a cycle
 at eight banks and 1.1 at four.
 
 
@@ -1027,9 +1042,9 @@ two requests meet on one address or resource.
        A pair reads the slot once
    * - A beat naming slot s + W and slot s
      - Legal. The lanes of a beat are checked against the closure before it
-   * - A reference to a slot that a beat accepted up to three cycles earlier
+   * - A reference to a slot that a beat accepted up to four cycles earlier
        has closed
-     - The range check sees a beat's closure from the fourth edge after its
+     - The range check sees a beat's closure from the fifth edge after its
        acceptance on. A reference accepted sooner is not flagged, and it is
        counted and retired like a legal one. Such a reference breaks the
        upstream's rule all the same

@@ -132,9 +132,9 @@ references included. Slots that the upstream has already allocated (and
 perhaps written) for the next draw stay open, even when the end-of-draw beat
 is accepted after them.
 
-The steps take three cycles after the acceptance, so the range check of the
+The steps take four cycles after the acceptance, so the range check of the
 ingress sees the closure of a beat accepted at edge a from the beats accepted
-at edge a + 4 on. The count unit and the allocator see ``close_seq`` two
+at edge a + 5 on. The count unit and the allocator see ``close_seq`` two
 cycles after the range check does. The increments of a beat that passed the
 check are therefore counted before its slot can be closed.
 
@@ -222,10 +222,13 @@ never lost.
    * - 4, rs bad topology
      - ``rs_topology`` above 4
      - as bit 2. The beat takes the open draw's topology (list when no draw
-       is open) and does not open a draw
+       is open) and does not open a draw. It is never a topology change
+       (ERROR[3] stays 0), and an open draw goes on unless the beat ends it.
+       With end of draw set while no draw is open, it is still sent on as an
+       empty end-of-draw beat
    * - 5, rs bad count
      - ``rs_count`` above 6
-     - as bit 2
+     - as bit 2. No lane is checked, so the beat never sets ERROR[2]
    * - 6, bist refused
      - BIST start while the block is not idle
      - no BIST run, see Memory BIST
@@ -1255,6 +1258,12 @@ Both bounds scale with the ``reg_clk`` period. After the core reset the count
 unit clears the slot table in 64 cycles, and the block stays held until the
 clear is done (see Hold), so the functional ports open 65 cycles after the
 internal reset falls.
+
+At power-up both resets are applied with both clocks running, and
+``core_rst_n`` is released no earlier than 36 ``core_clk`` cycles after
+``reg_rst_n`` falls, so that the register reset clears a random request before
+the core can perform it. Once both have been applied, either can be applied
+alone.
 
 A reset of the core alone clears all slots, vertices, beats, pairs, counts,
 convention, error and BIST result, and leaves the register side untouched. A
