@@ -33,7 +33,7 @@ if {$x < $central_left} {
 }
 
 # south edge from the pin order handed to setup
-# alternate pins on M5 and M7 over the middle 300 um
+# alternate pins on M5 and M7 over the middle 216 um
 set order {}
 set file [open [file join [file dirname [info script]] south_pins.txt]]
 while {[gets $file line] >= 0} {
