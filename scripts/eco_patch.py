@@ -5,8 +5,10 @@ Registers are matched by name. A register of the new netlist that the layout
 lacks, or whose next state differs from the layout's, has its input cone copied
 into the layout; a net of that cone whose function over registers, ports and
 macro outputs already exists in the layout is taken from the layout instead.
-Functions are compared by simulation on random words, so every match rests on
-the equivalence proof of the final netlist.
+Functions are compared by simulation on random words, and each net that
+simulation matches to a layout net is proved equal by the SMT solver before
+it is used, as is each register input that reads a net which is nearly
+constant in the random words.
 
 The patch is written as Tcl lists that the layout's ECO script applies.
 """
@@ -21,6 +23,7 @@ import re
 import subprocess
 import sys
 from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
 
 # words of 256 random bits, each taken with its own probability of a 1, so
 # that rare conditions such as an address decode still show
@@ -107,12 +110,32 @@ class Formula:
         self.lines = []
         self.defined = {}
         self.leaves = {}
+        # each name's line and the names that its definition reads, so that a
+        # query's script holds its own cones alone
+        self.line_of = {}
+        self.reads = {}
 
     def leaf(self, key):
         if key not in self.leaves:
-            self.leaves[key] = "v%d" % len(self.leaves)
-            self.lines.append("(declare-const %s Bool)" % self.leaves[key])
+            name = "v%d" % len(self.leaves)
+            self.leaves[key] = name
+            self.line_of[name] = len(self.lines)
+            self.reads[name] = ()
+            self.lines.append("(declare-const %s Bool)" % name)
         return self.leaves[key]
+
+    def script(self, left, right):
+        """A script that asks whether the two named functions can differ."""
+        needed = set()
+        work = [left, right]
+        while work:
+            name = work.pop()
+            if name in needed or name not in self.line_of:
+                continue
+            needed.add(name)
+            work.extend(self.reads[name])
+        lines = [self.lines[index] for index in sorted(self.line_of[name] for name in needed)]
+        return "\n".join(lines + ["(assert (not (= %s %s)))" % (left, right), "(check-sat)", ""])
 
     def net(self, netlist, tag, net, port_key):
         stack = [net]
@@ -141,29 +164,54 @@ class Formula:
             names = {pin: self.defined[(tag, net)] for pin, net in inputs.items()}
             name = "%s%d" % (tag, len(self.defined))
             expression = smt_expression(ast.parse(TEXTS[cell][driver[1]], mode="eval"), names)
+            self.line_of[name] = len(self.lines)
+            self.reads[name] = tuple(set(names.values()))
             self.lines.append("(define-fun %s () Bool %s)" % (name, expression))
             self.defined[(tag, current)] = name
             stack.pop()
         return self.defined[(tag, net)]
 
 
-def prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key):
+# Each match is its own query in a solver run of its own, with only the cones
+# that it reads. The solver's answer then rests on the query alone, not on the
+# queries before it or on how the runs are shared out, and it is bounded by
+# the solver's resource count, which is the same on every machine, so that a
+# slower machine gives the same patch. A query that uses up its count is
+# undecided, and an undecided match is treated as one that differs: it is not
+# used. The wall-clock limit of each run only catches a run that hangs, and
+# reaching it stops the script.
+# --proof-resources changes the count only for the script's self-test.
+PROOF_RESOURCES = 2000000000
+PROOF_SECONDS = 3600
+PROOF_JOBS = int(os.environ.get("ECO_PROOF_JOBS", "8"))
+
+
+def run_query(script):
+    result = subprocess.run(["z3", "-in", "rlimit=%d" % PROOF_RESOURCES, "-T:%d" % PROOF_SECONDS],
+                            input=script, capture_output=True, text=True)
+    answer = result.stdout.split()
+    if answer in (["sat"], ["unsat"], ["unknown"]):
+        return answer[0]
+    raise SystemExit("eco_patch: the prover gave no answer (status %d): %s" % (
+        result.returncode, (result.stdout + result.stderr)[-400:]))
+
+
+def prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key, undecided=None):
     """The pairs whose nets differ for some register and port values, or
-    whose proof is undecided."""
+    whose proof is undecided; undecided pairs are also added to the set
+    `undecided` when one is given."""
     if not pairs:
         return set()
     formula = Formula(functions, pins)
-    queries = []
+    names = []
     for new_net, layout_net in pairs:
         left = formula.net(new, "n", new_net, port_key)
         right = formula.net(layout, "l", layout_net, layout_port_key)
-        queries.append("(push 1)\n(assert (not (= %s %s)))\n(check-sat)\n(pop 1)" % (left, right))
-    script = "\n".join(formula.lines + queries) + "\n"
-    result = subprocess.run(["z3", "-in", "-T:600"], input=script, capture_output=True, text=True)
-    answers = result.stdout.split()
-    if len(answers) != len(pairs):
-        raise SystemExit("eco_patch: the prover gave %d answers for %d matches: %s" % (
-            len(answers), len(pairs), (result.stdout + result.stderr)[-400:]))
+        names.append((left, right))
+    with ThreadPoolExecutor(max_workers=max(1, PROOF_JOBS)) as pool:
+        answers = list(pool.map(lambda query: run_query(formula.script(*query)), names))
+    if undecided is not None:
+        undecided.update(pair for pair, answer in zip(pairs, answers) if answer == "unknown")
     return {pair for pair, answer in zip(pairs, answers) if answer != "unsat"}
 
 
@@ -415,6 +463,7 @@ def simulate(netlist, functions, port_key, pins, fresh=()):
 # patch
 
 def main():
+    global PROOF_RESOURCES
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
@@ -424,7 +473,10 @@ def main():
                         help="an input of the new netlist whose net the layout must carry, for cells that the "
                              "layout's script inserts itself; the instance is a regular expression")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--proof-resources", type=int, default=PROOF_RESOURCES,
+                        help="the solver's resource count for each proof; the layouts use the default")
     args = parser.parse_args()
+    PROOF_RESOURCES = args.proof_resources
 
     platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
     pins = read_lef_pins(sorted(glob.glob(platform + "/lef/*.lef")))
@@ -555,9 +607,10 @@ def main():
                     work.append(output)
     suspects = sorted(pair for pair in suspects if pair[1] in data_pins(layout, pair[0]))
     pairs = [(new.pins[name][pin], layout.pins[name][pin]) for name, pin in suspects]
-    differ = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key)
-    print("eco_patch: %d nets nearly constant in the random words, %d register inputs behind them proved, %d differ"
-          % (len(rare), len(pairs), len(differ)))
+    undecided = set()
+    differ = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key, undecided)
+    print("eco_patch: %d nets nearly constant in the random words, %d register inputs behind them proved, "
+          "%d differ, %d of them undecided" % (len(rare), len(pairs), len(differ), len(undecided)))
     changed.extend(pair for pair, nets in zip(suspects, pairs) if nets in differ)
 
     # cone of the new and changed register inputs down to existing functions;
@@ -568,8 +621,10 @@ def main():
         copied, nets, connections, registers, exported = build_patch(
             args, new, pins, functions, new_values, tainted, by_value, added, changed, rejected)
         pairs = [(net, target) for net, (kind, target) in nets.items() if kind == "layout"]
-        failed = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key)
-        print("eco_patch: round %d, %d matches, %d disproved" % (attempt + 1, len(pairs), len(failed)))
+        undecided = set()
+        failed = prove_equal(pairs, new, layout, functions, pins, port_key, layout_port_key, undecided)
+        print("eco_patch: round %d, %d matches, %d disproved, %d undecided" % (
+            attempt + 1, len(pairs), len(failed) - len(undecided), len(undecided)))
         if not failed:
             break
         rejected |= failed
