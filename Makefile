@@ -60,6 +60,8 @@ help:
 	@echo "make own-checks  the project's own checks on release 1.2's final layout"
 	@echo "make own-checks-selftest  the same checks on their bad inputs"
 	@echo "make mask-layers-selftest  the mask comparison on generated GDS pairs, one metal-only, and on an unreadable file"
+	@echo "make eco-patch-selftest  the ECO patch on small netlists, one differing where only the proof sees it, and"
+	@echo "                 with a resource count too small for any proof and a solver that gives no answer"
 
 # continuous integration
 ci: function function-eco1 function-spare function-eco2 flow-ci equivalence early early-eco1 early-spare early-eco2
