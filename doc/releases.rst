@@ -391,7 +391,8 @@ Release 1.2's and release 1.3's RTL, bench and scripts stay as they are.
 checksum of its release (``runs/released-layouts.md5``), then builds both
 steps and signs off the two new levels. Release 1.2 and release 1.3 keep the
 verdicts of their release runs, which ``git checkout 6ef7f09 && make
-signoff SIGNOFF_FLAGS=--release`` gives again.
+signoff SIGNOFF_FLAGS=--release`` gives again on a machine where ECO 1's
+proofs end within 600 s (below).
 
 .. list-table:: Release 1.4's levels (spare-01, eco2-01, signoff-06) against release 1.3 (release-04)
    :header-rows: 1
@@ -446,3 +447,16 @@ passed`` and ``SIGNOFF PASS spray_pa_eco2: 30 passed`` with ``--release``.
 The own checks passed on both layouts, the masks were those planned, the
 views read back, and the run ended with status 0. The commit "Release 1.4"
 records the run and changes nothing that the build reads.
+
+The ECO patch at commits 6ef7f09 and 6fd0756 sends all its proofs to one
+solver process with 600 s of wall clock for them all. ECO 1's proofs fill
+most of it: at a load average of about 12 on the machine of signoff-07,
+that script stopped after 627 s with the solver's ``timeout``
+(signoff-07). The rebuilds of release 1.3 and release 1.4 at their commits
+therefore stop at ECO 1's layout on a machine where these proofs take
+longer. From commit bb2535d on, each proof is a solver run of its own,
+bounded by the solver's resource count, which does not depend on the
+machine; ``make signoff`` from a clean checkout of bb2535d rebuilt all four
+DEFs with the same checksums and gave ``SIGNOFF PASS`` on
+``spray_pa_spare`` and ``spray_pa_eco2`` (29 passed each, recorded runs,
+signoff-07). The release run has not been made at that commit.

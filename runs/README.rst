@@ -53,7 +53,10 @@ the recorded sign-off runs of both levels with their own benches, the
 whole-die deck, the own checks, the masks and the views.
 ``spray_pa_eco2_routed.png`` shows the metal change's layout by unit, with
 the spare modules ringed. ``release-05`` is release 1.4's release run, from
-a clean checkout, with both new levels signed off in it.
+a clean checkout, with both new levels signed off in it. ``signoff-07`` is
+``make signoff`` from a clean checkout once the ECO patch bounds each proof
+by the solver's resource count: the same four DEFs, both new levels signed
+off, and the patch measured beside it, with the script before the change.
 
 .. list-table::
    :header-rows: 1
